@@ -1,0 +1,483 @@
+Interface
+=========
+
+This is what a user of ``hbm_strip`` and of its tile ``hbm_tile`` sees at
+the ports and registers. Widths, field positions and rules here are the
+ones that the testbench and the reference model check against.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``
+     - in
+     - core clock, 941.176 ps (1.0625 GHz)
+   * - ``clk_phy``
+     - in
+     - PHY clock, same frequency, phase unknown and asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - active-low reset of the core side, asynchronous assertion and release
+   * - ``rst_phy_n``
+     - in
+     - active-low reset of the PHY side, asynchronous assertion and release
+   * - ``rst_cfg_n``
+     - in
+     - active-low reset of the configuration logic (``hbm_strip`` only)
+   * - ``cfg_phase``
+     - out
+     - registered on ``clk_core``; high in the ``clk_core`` cycle that ends
+       with a ``clk_cfg`` rising edge (``hbm_strip`` only)
+
+``clk_cfg`` (531.25 MHz) is made inside ``hbm_strip`` from ``clk_core`` by
+clock gates that pass every second pulse. An AXI4-Lite master that runs on
+``clk_core`` samples and changes the ``s_axil_`` signals only at a
+``clk_core`` edge that ends a cycle in which ``cfg_phase`` is high.
+
+Every reset pin must stay low for at least four ``clk_core`` cycles, so that
+both clocks sample it. Inside the tile each pin is synchronized separately
+into both clocks through synchronizers of equal depth, and each synchronized
+reset is stretched to at least eight cycles of its clock after the pin
+rises. A retiming FIFO is held in reset while either pin's synchronized copy
+is active in its own clock.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - level
+     - description
+   * - ``scan_en``
+     - both
+     - scan enable; 1 shifts every chain and opens every clock gate
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``hbm_tile``
+     - chains 0 and 1 hold ``clk_core`` flops, chains 2 and 3 ``clk_phy`` flops
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - ``hbm_strip``
+     - chains 0 to 3 run through tile 0 to tile 7 in order, chain 4 holds
+       the top's ``clk_core`` flops and chain 5 its ``clk_cfg`` flops
+
+Chains are stitched after placement. Before stitching, ``scan_out`` is
+driven low and ``scan_in`` is unused.
+
+Tile ports
+----------
+
+``N`` is the pseudo-channel, 0 or 1. Widths are in bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``phy_pcN_wr_data``
+     - in
+     - 144
+     - ``clk_phy``
+     - write data half, lane-major (see Data layout)
+   * - ``phy_pcN_wr_valid``
+     - in
+     - 1
+     - ``clk_phy``
+     - ``phy_pcN_wr_data`` holds a half in this cycle
+   * - ``phy_row_cmd``
+     - in
+     - 25
+     - ``clk_phy``
+     - row command word
+   * - ``phy_row_valid``
+     - in
+     - 1
+     - ``clk_phy``
+     - ``phy_row_cmd`` holds a command in this cycle
+   * - ``phy_col_cmd``
+     - in
+     - 17
+     - ``clk_phy``
+     - column command word
+   * - ``phy_col_valid``
+     - in
+     - 1
+     - ``clk_phy``
+     - ``phy_col_cmd`` holds a command in this cycle
+   * - ``phy_pcN_rd_data``
+     - out
+     - 144
+     - ``clk_phy``
+     - read data half, lane-major
+   * - ``phy_pcN_rd_valid``
+     - out
+     - 1
+     - ``clk_phy``
+     - ``phy_pcN_rd_data`` holds a half
+   * - ``phy_pcN_rd_first``
+     - out
+     - 1
+     - ``clk_phy``
+     - the half is the first half (beats 0 to 3) of a burst
+   * - ``phy_ready``
+     - out
+     - 1
+     - ``clk_phy``
+     - the channel accepts commands and write data
+   * - ``tsv_pcN_wr_lane``
+     - out
+     - 152
+     - ``clk_core``
+     - steered write lanes, four groups of 38
+   * - ``tsv_pcN_wr_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - the write lanes hold a half
+   * - ``tsv_pcN_row_cmd``
+     - out
+     - 21
+     - ``clk_core``
+     - row command fields {opcode, bank, row}
+   * - ``tsv_pcN_row_sel``
+     - out
+     - 4
+     - ``clk_core``
+     - one-hot die select of the row command, zero for none
+   * - ``tsv_pcN_col_cmd``
+     - out
+     - 13
+     - ``clk_core``
+     - column command fields {opcode, bank, column}
+   * - ``tsv_pcN_col_sel``
+     - out
+     - 4
+     - ``clk_core``
+     - one-hot die select of the column command, zero for none
+   * - ``tsv_pcN_rd_lane``
+     - in
+     - 152
+     - ``clk_core``
+     - read lanes, four groups of 38
+   * - ``tsv_pcN_rd_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - read strobe: the read lanes hold a half
+   * - ``tsv_pcN_rd_first``
+     - in
+     - 1
+     - ``clk_core``
+     - the half on the read lanes is the first half of a burst
+   * - ``cfg_map``
+     - in
+     - 192
+     - ``clk_core``
+     - repair maps, packed as in Repair maps
+   * - ``cfg_enable``
+     - in
+     - 1
+     - ``clk_core``
+     - ``MODE.ENABLE`` of the channel
+   * - ``cfg_parity_check``
+     - in
+     - 1
+     - ``clk_core``
+     - ``MODE.PARITY_CHECK`` of the channel
+   * - ``cfg_err_parity``
+     - out
+     - 2
+     - ``clk_core``
+     - one-cycle event per pseudo-channel: a command word failed parity
+   * - ``cfg_err_wr_slip``
+     - out
+     - 2
+     - ``clk_core``
+     - one-cycle event per pseudo-channel: the write FIFO slipped
+   * - ``cfg_err_rd_slip``
+     - out
+     - 2
+     - ``clk_core``
+     - one-cycle event per pseudo-channel: the read FIFO slipped
+
+Strip ports
+-----------
+
+Each tile port of the ``phy_`` and ``tsv_`` groups appears at the top once
+per channel ``C`` (0 to 7) as ``phy_chC_...`` or ``tsv_chC_...`` with the
+tile's suffix, for example ``phy_ch3_pc1_wr_data``, ``phy_ch3_ready`` and
+``tsv_ch0_pc0_row_sel``. Each passes
+through one buffer between the port and the tile. ``cfg_`` tile ports are
+driven by the channel registers and do not reach the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - byte address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - 0 OKAY, 2 SLVERR
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - write response handshake
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - 0 OKAY, 2 SLVERR
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - read data handshake
+
+All ``s_axil_`` ports are timed on ``clk_cfg``.
+
+Data layout
+-----------
+
+A BL8 burst of a pseudo-channel is two halves in consecutive cycles: half A
+holds beats 0 to 3 and half B beats 4 to 7. Lanes 0 to 31 are DQ and lanes
+32 to 35 ECC. On the PHY ports a half is lane-major: bit ``4 * lane + beat``
+is lane ``lane`` in beat ``beat`` of the half. On the TSV side a half is
+beat-major: group ``g`` carries beat ``g`` of the half, and data lane ``i``
+of group ``g`` is PHY bit ``4 * i + g``. TSV lane ``j`` (0 to 37) of group
+``g`` is bit ``38 * g + j`` of ``tsv_pcN_wr_lane`` or ``tsv_pcN_rd_lane``.
+
+Each half keeps its own valid bit through the tile, so the cycle spacing of
+write halves and commands on the TSV side is exactly that on the PHY side.
+On the read side ``tsv_pcN_rd_first`` marks half A, and travels with the
+half to ``phy_pcN_rd_first``.
+
+Command words
+-------------
+
+Each ``clk_phy`` cycle carries at most one row and one column command for
+the channel. The parity bit makes the number of ones in the whole word even.
+
+.. list-table:: Row command word, ``phy_row_cmd``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - row address
+   * - 17:14
+     - bank
+   * - 20:18
+     - opcode, passed to the TSV lanes unchanged
+   * - 21
+     - pseudo-channel
+   * - 23:22
+     - stack ID
+   * - 24
+     - even parity
+
+.. list-table:: Column command word, ``phy_col_cmd``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - column address
+   * - 9:6
+     - bank
+   * - 12:10
+     - opcode, passed to the TSV lanes unchanged
+   * - 13
+     - pseudo-channel
+   * - 15:14
+     - stack ID
+   * - 16
+     - even parity
+
+A valid word goes to the pseudo-channel that its bit names. There it leaves
+on ``tsv_pcN_row_cmd`` (bits 20:0 of the word) or ``tsv_pcN_col_cmd``
+(bits 12:0), with bit ``sid`` of ``tsv_pcN_row_sel`` or ``tsv_pcN_col_sel``
+set, in the TSV cycle that matches its PHY cycle. In a TSV cycle without a
+command the select is zero and the command field is zero.
+
+With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped, and the
+pseudo-channel that its bit names reports one ``cfg_err_parity`` event.
+The event counts cycles, so a row word and a column word that both fail in
+one cycle for one pseudo-channel make one event. With the bit clear the
+parity bit is ignored.
+
+Repair maps
+-----------
+
+Each 38-lane group of each direction of each pseudo-channel has two 6-bit
+failed-lane positions. A position of 38 or more means none, and so does a
+second position equal to the first. The tile sorts the two into
+``p_lo < p_hi``; a missing position counts as 63.
+
+On writes, TSV lane ``j`` carries data lane ``j - k(j)`` with
+``k(j) = [j >= p_lo] + [j >= p_hi]``. A failed lane, and a lane whose
+``j - k(j)`` is 36 or more, is driven low. On reads, data lane ``i`` takes
+TSV lane ``i + k(i)`` with ``k(i) = [i >= p_lo] + [i + 1 >= p_hi]``. For
+example, with failures at 10 and 20, data lane 19 is written to and read
+from TSV lane 21.
+
+The 192 map bits of a channel are one vector. Position ``n`` occupies bits
+``6n + 5`` to ``6n``, with ``n = ((pc * 2 + dir) * 4 + group) * 2 + slot``,
+where ``dir`` is 0 for write and 1 for read, and ``slot`` is 0 or 1. Bits
+``32k + 31`` to ``32k`` of the vector are register ``MAPk``.
+
+Registers
+---------
+
+The AXI4-Lite slave has one write and one read outstanding. Writes and reads
+are answered in the order of their address handshakes. ``AW`` and ``W`` may
+arrive in either order. Address bits 1:0 are ignored. Channel ``C`` has its
+registers at ``0x40 * C`` plus the offset below; addresses from ``0x200``
+up, and offsets not listed, are unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``MODE``
+     - RW
+     - ``0x00000002``
+     - bit 0 ``ENABLE``: maps are loaded and the channel's ports are open;
+       bit 1 ``PARITY_CHECK``; other bits read 0
+   * - ``0x04`` to ``0x18``
+     - ``MAP0`` to ``MAP5``
+     - RW
+     - ``0xFFFFFFFF``
+     - map vector bits, see Repair maps
+   * - ``0x20``
+     - ``PARITY_COUNT``
+     - RO, write clears
+     - 0
+     - bits 15:0 pseudo-channel 0, bits 31:16 pseudo-channel 1
+   * - ``0x24``
+     - ``WR_SLIP_COUNT``
+     - RO, write clears
+     - 0
+     - as ``PARITY_COUNT``, for write FIFO slips
+   * - ``0x28``
+     - ``RD_SLIP_COUNT``
+     - RO, write clears
+     - 0
+     - as ``PARITY_COUNT``, for read FIFO slips
+
+A write to a RW register changes only the bytes whose strobe is set. A
+write to a count register clears the pseudo-channel 0 counter if
+``wstrb[1:0]`` is not zero and the pseudo-channel 1 counter if
+``wstrb[3:2]`` is not zero. An unmapped access has no effect, a write
+answers SLVERR and a read answers SLVERR with data 0. Counters are 16 bits,
+count on ``clk_core`` and stop at ``0xFFFF``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write and read address handshakes in the same ``clk_cfg`` cycle
+     - the write is carried out first; a read of the same register returns
+       the new value
+   * - counter clear and an error event on the same ``clk_core`` edge
+     - the clear acts on exactly one ``clk_core`` edge, the one that
+       coincides with a ``clk_cfg`` edge; an event on that edge is counted
+       after the clear, so the counter reads 1, and no event is lost or
+       counted twice
+   * - counter read while events arrive
+     - the value is taken on one ``clk_core`` edge that coincides with a
+       ``clk_cfg`` edge, and includes every event up to that edge
+   * - ``MAPk`` written while the channel is enabled
+     - halves steered from the third ``clk_core`` edge after the register
+       changes use the new map, because the tile registers the map and then
+       its per-lane selects; halves in the steering stage before then
+       may use either map. Software clears ``MODE.ENABLE`` before it
+       changes a map.
+   * - ``MODE.ENABLE`` cleared during traffic
+     - from the second ``clk_core`` edge on, commands and write halves
+       leave the TSV side with selects and valid low, and read halves are
+       discarded; ``phy_ready`` falls within four ``clk_phy`` cycles
+   * - command or write half while ``phy_ready`` is low
+     - discarded; the PHY starts commands and write data only while
+       ``phy_ready`` is high
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n`` alone
+     - every tile holds both FIFOs of each pseudo-channel in reset, drives
+       its TSV selects and write valid low and its PHY read valid low, and
+       lowers ``phy_ready``; all write and read halves and commands in
+       flight in the tile are lost. The top clears its error counters.
+       Mode and maps are kept.
+   * - ``rst_phy_n`` alone
+     - the same in every tile; the top's counters, mode and maps are kept
+   * - ``rst_cfg_n`` alone
+     - the AXI slave drops its outstanding accesses without a response,
+       ``MODE`` and ``MAPk`` return to their reset values and the counters
+       are cleared. With ``ENABLE`` low the tiles close their ports as
+       above, but their FIFOs keep running. ``cfg_phase`` is low while the
+       configuration logic is in reset.
+
+After a reset, ``phy_ready`` rises once both FIFOs of both pseudo-channels
+run and ``MODE.ENABLE`` is set. Read halves that reach the PHY side before
+the first half marked first are discarded, so no torn burst is delivered.
+
+Throughput and latency
+----------------------
+
+Each pseudo-channel moves one BL8 burst every two cycles in each direction,
+reads and writes back to back. Read latency, from the ``clk_core`` edge that
+loads half A into the TSV capture register to the ``clk_phy`` edge that
+loads it into the PHY output register, is at most 8 cycles, and 6 to 7 by
+design.
