@@ -1,0 +1,127 @@
+# tools
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQUIV_THREADS ?= 4
+SYNTH = gatesyn
+PNR = laypnr -exit -threads $(PNR_THREADS)
+SIM = poppy sim
+EQUIV = eqcheck
+
+# sources
+BUILD ?= build
+RTL_PACKAGE ?= rtl/hbm_pkg.sv
+RTL_UNITS = $(filter-out rtl/hbm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES = $(RTL_PACKAGE) $(RTL_UNITS)
+
+# cell libraries
+# Synthesis maps to RVT alone. Flops without a scan twin, scan flops, latches and flops with
+# asynchronous controls are barred, because layout swaps every flop for a scan flop.
+SYNTH_VT ?= RVT
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBERTY = $(foreach vt,$(SYNTH_VT), \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL*
+
+# synthesis results
+TILE_SYNTH = $(BUILD)/hbm_tile/synth
+STRIP_SYNTH = $(BUILD)/hbm_strip/synth
+TILE_NETLIST = $(TILE_SYNTH)/hbm_tile.v
+STRIP_NETLIST = $(STRIP_SYNTH)/hbm_strip.v
+SYNTH_TRIALS = $(BUILD)/synth
+
+# A stage reruns when the content of its inputs changes. Its stamp holds their hashes with the
+# tool's version and the settings, and is rewritten only when that text changes.
+define input_stamp
+	@mkdir -p $(@D)
+	@{ $(SYNTH) --version; echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+synth_inputs = $(1) $(2) $(SYNTH_LIBERTY) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl
+synth_settings = vt $(SYNTH_VT) dont_use $(SYNTH_DONT_USE) blackbox $(1)
+
+# synthesize TOP,FOLDER,SDC,BLACKBOXES,RTL
+define synthesize
+	rm -rf $(2)/stages
+	$(SYNTH) --run-record $(2)/run.json tools/synth.tcl top $(1) out $(2) sdc $(3) blackbox '$(4)' \
+	  threads $(SYNTH_THREADS) rtl '$(5)' liberty '$(SYNTH_LIBERTY)' dont_use '$(SYNTH_DONT_USE)' \
+	  > $(2)/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; rm -f $(2)/$(1).v; exit 1; }
+	@if grep -q 'SDC-002' $(2)/synth.log; then grep 'SDC-002' $(2)/synth.log; rm -f $(2)/$(1).v; exit 1; fi
+	@grep -h '\[FLOW-040\]' $(2)/synth.log
+endef
+
+.PHONY: synth-tile synth-strip synth-depths FORCE
+FORCE:
+
+synth-tile: $(TILE_NETLIST)
+synth-strip: $(STRIP_NETLIST)
+
+$(TILE_SYNTH)/inputs.sha256: FORCE
+	$(call input_stamp,$(call synth_inputs,$(RTL_FILES),constraints/hbm_tile.sdc),$(call synth_settings,))
+
+$(TILE_NETLIST): $(TILE_SYNTH)/inputs.sha256
+	$(call synthesize,hbm_tile,$(TILE_SYNTH),constraints/hbm_tile.sdc,,$(RTL_FILES))
+
+$(STRIP_SYNTH)/inputs.sha256: FORCE
+	$(call input_stamp,$(call synth_inputs,$(RTL_FILES),constraints/hbm_strip.sdc),$(call synth_settings,hbm_tile))
+
+$(STRIP_NETLIST): $(STRIP_SYNTH)/inputs.sha256
+	$(call synthesize,hbm_strip,$(STRIP_SYNTH),constraints/hbm_strip.sdc,hbm_tile,$(RTL_FILES))
+
+# FIFO depth trials
+# Each trial synthesizes the tile with a copy of the package in which only FIFO_DEPTH differs.
+SYNTH_DEPTHS = 3 4 5 6
+.PRECIOUS: $(SYNTH_TRIALS)/depth_%/hbm_pkg.sv $(SYNTH_TRIALS)/depth_%/inputs.sha256
+
+synth-depths: $(foreach depth,$(SYNTH_DEPTHS),$(SYNTH_TRIALS)/depth_$(depth)/hbm_tile.v)
+	@for depth in $(SYNTH_DEPTHS); do \
+	  printf 'depth %s: ' $$depth; grep -h '\[FLOW-040\]' $(SYNTH_TRIALS)/depth_$$depth/synth.log; \
+	done
+
+$(SYNTH_TRIALS)/depth_%/hbm_pkg.sv: rtl/hbm_pkg.sv
+	@mkdir -p $(@D)
+	sed -e 's/FIFO_DEPTH = [0-9]*;/FIFO_DEPTH = $*;/' $< > $@
+	grep -q 'FIFO_DEPTH = $*;' $@
+
+$(SYNTH_TRIALS)/depth_%/inputs.sha256: $(SYNTH_TRIALS)/depth_%/hbm_pkg.sv FORCE
+	$(call input_stamp,$(call synth_inputs,$(<) $(RTL_UNITS),constraints/hbm_tile.sdc),$(call synth_settings,))
+
+$(SYNTH_TRIALS)/depth_%/hbm_tile.v: $(SYNTH_TRIALS)/depth_%/inputs.sha256
+	$(call synthesize,hbm_tile,$(@D),constraints/hbm_tile.sdc,,$(@D)/hbm_pkg.sv $(RTL_UNITS))
+
+# equivalence
+# The netlist is proved against the RTL with scan_en held at 0. scan_out is taken off the
+# reference and off a copy of the netlist, because the RTL ties it low while stitched chains
+# drive it from their last flop.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one folder below. Only exit code 0 passes.
+EQUIV_BUDGET_S ?= 3600
+EQUIV_TILE_NETLIST ?= $(TILE_NETLIST)
+EQUIV_STRIP_NETLIST ?= $(STRIP_NETLIST)
+
+equiv_liberty = [$(shell echo $(SYNTH_LIBERTY) | sed 's/ /, /g')]
+
+# equivalence TOP,NETLIST,STAGES,FOLDER,BLACKBOXES
+define equivalence
+	rm -rf $(4) && mkdir -p $(4)/in
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --blackbox ,$(5)) \
+	  --remove-port scan_out --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(RTL_FILES) > $(4)/ref.log 2>&1
+	python3 tools/remove_ports.py $(1) scan_out < $(2) > $(4)/in/net.v
+	cp -r $(3) $(4)/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBERTY@|$(equiv_liberty)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck.yaml > $(4)/job.yaml
+	cd "$$(readlink -f $(4))" && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  tail -n 5 eqcheck.out; echo "eqcheck exit $$status"; exit $$status; }
+endef
+
+.PHONY: equiv-tile equiv-strip
+
+equiv-tile: $(EQUIV_TILE_NETLIST) $(TILE_NETLIST)
+	$(call equivalence,hbm_tile,$(EQUIV_TILE_NETLIST),$(TILE_SYNTH)/stages,$(BUILD)/hbm_tile/equiv,)
+
+equiv-strip: $(EQUIV_STRIP_NETLIST) $(STRIP_NETLIST)
+	$(call equivalence,hbm_strip,$(EQUIV_STRIP_NETLIST),$(STRIP_SYNTH)/stages,$(BUILD)/hbm_strip/equiv,hbm_tile)
