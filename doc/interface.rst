@@ -334,7 +334,10 @@ A valid word goes to the pseudo-channel that its bit names. There it leaves
 on ``tsv_pcN_row_cmd`` (bits 20:0 of the word) or ``tsv_pcN_col_cmd``
 (bits 12:0), with bit ``sid`` of ``tsv_pcN_row_sel`` or ``tsv_pcN_col_sel``
 set, in the TSV cycle that matches its PHY cycle. In a TSV cycle without a
-command the select is zero and the command field is zero.
+command, in reset and while the channel is closed, the select is zero and
+the command field is zero. The write lanes are not cleared when
+``tsv_pcN_wr_valid`` is low, and ``phy_pcN_rd_first`` is low whenever
+``phy_pcN_rd_valid`` is low.
 
 With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped, and the
 pseudo-channel that its bit names reports one ``cfg_err_parity`` event.
@@ -441,7 +444,10 @@ Requests that meet
    * - ``MODE.ENABLE`` cleared during traffic
      - from the second ``clk_core`` edge on, commands and write halves
        leave the TSV side with selects and valid low, and read halves are
-       discarded; ``phy_ready`` falls within four ``clk_phy`` cycles
+       discarded; ``phy_ready`` falls within five ``clk_phy`` cycles.
+       Halves captured before the second edge still reach the PHY, so a
+       burst cut by the close can deliver a lone half. Only a reset makes
+       the tile discard read halves up to the next half marked first.
    * - command or write half while ``phy_ready`` is low
      - discarded; the PHY starts commands and write data only while
        ``phy_ready`` is high
@@ -472,6 +478,18 @@ Resets
 After a reset, ``phy_ready`` rises once both FIFOs of both pseudo-channels
 run and ``MODE.ENABLE`` is set. Read halves that reach the PHY side before
 the first half marked first are discarded, so no torn burst is delivered.
+
+FIFO slips
+----------
+
+A retiming FIFO latches the distance between the synchronized write pointer
+and its read pointer, in slots, when its reader starts. It reports a slip
+when the distance differs from the latched value in two consecutive reader
+cycles, and then latches the new distance. One cycle of synchronizer
+jitter is never reported. A slip reports at least one event, and one
+event for each slot of change, so a clock that stops for four cycles can
+count one or two events. Parity events are reported whether or not the
+channel is enabled.
 
 Throughput and latency
 ----------------------

@@ -1,7 +1,7 @@
 package hbm_pkg;
 
   // retiming fifo slots, the tile's sizing parameter (3 to 6)
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 6;
 
   // phy side
   localparam int LANES = 36;
