@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. Each finding was shown with a failing case, and the plan was changed
+as stated. Test names are runs of the top-level testbench (``+test=NAME``).
+A run marked planned does not exist yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - A slip rule of "within one slot" fires in normal traffic. The reader
+       started at the first visible slot always sees one slot of distance,
+       and the writer, behind its synchronizer, sees the FIFO nearly full
+       (0 to 1 free slots at depth 3), so each slot is flagged while the
+       data is healthy.
+     - high
+     - The reader free-runs after start and ignores the pointers for data.
+       It latches the distance seen at start, and a slip is reported only
+       when the distance differs from that value in two consecutive reader
+       cycles.
+     - FIFO depth sweep (``tests/depth_sweep``) at depths 3 to 6 with
+       random ``clk_phy`` phase and no slip counted, and ``slip``, in which
+       a forced slip is counted
+   * - R2
+     - Reads steered by the write rule lose a lane with two failures. With
+       failures at 10 and 20, data lane 19 is read from the failed TSV 20
+       instead of TSV 21. 666 of the 703 two-failure maps lose a read lane.
+     - high
+     - Positions are sorted, and reads use
+       ``k(i) = [i >= p_lo] + [i + 1 >= p_hi]``, the inverse of the write
+       rule. A position of 38 or more, or a repeat, means no failure. The
+       reference model inverts its write map.
+     - ``repair``: random two-failure maps in all groups, adjacent
+       failures and failures at lanes 0, 1, 36 and 37, with the failed TSVs
+       corrupted by the DRAM model
+   * - R3
+     - With only the trunk taps balanced, the top's registers clock early:
+       a band counter at about 390 ps and a channel register at about
+       140 ps, against tile registers at about 595 ps. This gives 200 to
+       450 ps of skew across the hierarchy and up to 210 ps of hold
+       violation on the ``cfg_`` paths at FF.
+     - high
+     - ``clk_cfg`` is made by gates at the trunk taps, and each top
+       register is balanced to the tile registers' arrival (tap plus the
+       tile's insertion from its timing view).
+     - sign-off setup at SS and hold at FF, flat timing across the
+       hierarchy (planned), skew script across the hierarchy, at most
+       100 ps (planned)
+   * - R4
+     - A reset of one domain corrupts the FIFO. With ``rst_core_n`` alone,
+       the free-running PHY-side reader reads slots that were never written
+       and delivers a stale or torn burst. On exit, a reader restarting at
+       slot 0 trails the running writer, and read latency reaches 8 to 9.
+     - medium
+     - Each reset pin is synchronized separately into both clocks at equal
+       depth. A FIFO is held in reset while either side is, the reader
+       restarts from the synchronized write pointer, and its output valid
+       is low while the writer's side is in reset.
+     - ``reset_core``, ``reset_phy`` and ``reset_cfg``: each reset alone in
+       mid-traffic with no stale burst at any port, and an access in the
+       first cycle after the reset ends, with latency still at most 8
+   * - R5
+     - A ``clk_cfg`` strobe is high for two ``clk_core`` cycles. A counter
+       clear then wipes an event counted at the first edge, and a read
+       snapshot can see a half-cleared value.
+     - medium
+     - Every strobe from ``clk_cfg`` into ``clk_core`` logic is qualified
+       by the divider phase and acts on one edge. The read snapshot is
+       taken on that edge.
+     - ``counters``: clear and read in the cycle of an error event, against
+       the model, and ``phase`` at both divider phases
+   * - R6
+     - A binary-reflected Gray pointer over 2 x depth states changes three
+       bits at the wrap for depths 3, 5 and 6 (111 to 000 at depth 3), so
+       a synchronizer can capture a code that never existed once per lap.
+     - medium
+     - Slot pointers count in a Johnson code of 2 x ``FIFO_DEPTH`` states,
+       one bit changing per step.
+     - FIFO depth sweep at depths 3 to 6 with random ``clk_phy`` phase,
+       with the testbench's check that each synchronized pointer moves one
+       step per change
+   * - R7
+     - The insertion split has no margin. With RVT clock buffers, the
+       tile's tree, the trunk to the farthest tile and the 5% late derate
+       together exceed 595 ps, and the first split (tile 250 ps, trunk
+       345 ps) left nothing for the derate.
+     - medium
+     - LVT or SLVT clock buffers at both levels. The split is tile 270 ps,
+       trunk 295 ps and 30 ps of derate margin, and tile and trunk are
+       measured together.
+     - insertion script at both levels, from the routed databases at SS
+       with derates (planned)
+   * - R8
+     - Read latency was stated as at most 6 cycles. With the pointer
+       crossing at its full bound of one period it is 7.
+     - low
+     - Corrected to at most 7 cycles. The requirement of 8 holds with one
+       cycle to spare.
+     - ``workload`` and all other runs: ``FIGURE read_latency_cycles``,
+       goal at most 8
+
+Second reading
+--------------
+
+A second reading of the changed plan found these cases. Each is closed in
+the design as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - case
+     - failing case
+     - severity
+     - outcome in the design
+     - covered by
+   * - 1
+     - One cycle of synchronizer jitter moves the distance seen by the
+       reader for one cycle, and a rule that compares once raises a slip
+       error on healthy data.
+     - medium
+     - A slip is reported only when the distance differs from the latched
+       value in two consecutive reader cycles.
+     - ``phase``, ``slip`` and the FIFO depth sweep
+   * - 2
+     - The PHY port cannot refuse a transfer, so commands and write data
+       sent while the tile is in reset are lost without notice.
+     - high
+     - The tile drives ``phy_ready``, high only while both FIFOs of both
+       pseudo-channels run and ``MODE.ENABLE`` is set. The PHY sends only
+       while it is high.
+     - ``reset_core``, ``reset_phy`` and ``enable``
+   * - 3
+     - A configuration reset alone returns the maps to "no failure" while
+       traffic runs, and writes go onto failed TSVs.
+     - high
+     - ``MODE.ENABLE`` is the maps-loaded bit. The configuration reset
+       clears it, and while it is low the tile keeps its PHY and TSV ports
+       closed.
+     - ``reset_cfg`` and ``enable``
+   * - 4
+     - After a reset in mid-traffic, the read side can pair half B of one
+       burst with half A of the next and deliver a torn burst as valid.
+     - high
+     - The first-half marker travels from ``tsv_pcN_rd_first`` to
+       ``phy_pcN_rd_first``, and the PHY side discards halves until the
+       first half marked first.
+     - ``reset_core`` and ``reset_phy``
+   * - 5
+     - A reset pulse shorter than the synchronizer and slot delay lets the
+       FIFO reader restart from the old write pointer still held in its
+       synchronizer.
+     - medium
+     - Each synchronized reset is stretched to at least eight cycles in
+       both clocks, and the pin must stay low for at least four
+       ``clk_core`` cycles.
+     - ``reset_core`` and ``reset_phy`` with a pulse of the minimum length
+
+Noted without a change
+----------------------
+
+* An estimate from the flops and muxes gives about 14,000, 16,000 and
+  21,000 tile cells at FIFO depths 3, 4 and 6. The depth is set from the
+  first synthesis, and if the tile is still short of 25,000 cells at
+  depth 6, the planned size is corrected in the documents. Nothing is
+  padded.
+* The IR split of 0.5% in the tile and 1.9% in the top at the workload's
+  power is reachable only with dense M8 and M9 straps. The grid's sizing
+  rationale in the Specification, section Grid sizing, must show it.
+
+The review also worked through the gearbox mapping, write steering with two
+failures, throughput at each depth, data safety at depth 3, bursts that
+cross slot boundaries, command-to-write-data spacing, the ``clk_cfg`` to
+``clk_core`` relation, shift mode with clock gates opened by ``scan_en``,
+pin counts against the edges, the strip outline and the capture to steered
+register cycle, and found them sound.

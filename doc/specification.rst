@@ -1,0 +1,572 @@
+Specification
+=============
+
+``hbm_strip`` is the channel interface between the PHY and the TSV field of
+an HBM base die. It serves eight of the die's sixteen channels and is placed
+twice on the die. Each channel is served by one instance of the hardened
+tile ``hbm_tile``, and the eight tiles sit in one row under the top logic,
+which holds the AXI4-Lite registers, the configuration clock divider and the
+distribution of clocks, resets and scan. The process is ASAP7 and the main
+clock runs at 1.0625 GHz. Every storage element is a flip-flop, and there
+are no macros.
+
+Ports, data layout, command words, registers and the effect of each reset
+are given in the Interface document. This document gives the design behind
+them.
+
+Levels
+------
+
+=============  =========  =============  ===============================================
+level          instances  planned cells  contents
+=============  =========  =============  ===============================================
+``hbm_tile``   8          25,000 each    one channel of two pseudo-channels (pc0, pc1)
+``hbm_strip``  1          12,000 own     registers, clock divider, resets, scan links
+=============  =========  =============  ===============================================
+
+The top also holds one buffer for each PHY and TSV port of each tile. These
+8 x (627 + 698) = 10,600 buffers are added in layout and are counted beside
+the top's logic.
+
+Clocks and modes
+----------------
+
+============  ===========  =====================================  =============================================
+clock         period (ps)  source                                 relation
+============  ===========  =====================================  =============================================
+``clk_core``  941.176      port at the southwest corner           main clock
+``clk_phy``   941.176      port at the southwest corner           same frequency, unknown phase, asynchronous
+``clk_cfg``   1882.353     clock gates at the ``clk_core`` taps   generated from ``clk_core``, synchronous to it
+============  ===========  =====================================  =============================================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with 5%
+OCV, 28 ps of setup uncertainty and 8 ps of hold uncertainty on all clocks.
+
+=========  ===========  ======================  ==========================================
+mode       ``scan_en``  clocks                  clock gates
+=========  ===========  ======================  ==========================================
+``func``   0            as above                functional enables
+``shift``  1            every clock at 10 ns    open through the test enable (``scan_en``)
+=========  ===========  ======================  ==========================================
+
+The divider's gates are opened by ``scan_en`` like the others, so
+``clk_cfg`` equals ``clk_core`` during shift.
+
+``clk_core`` and ``clk_phy`` meet only inside the tile, in the retiming
+FIFOs and in the event synchronizers. Every crossing passes a two-flop
+synchronizer and is bounded by a maximum delay of one ``clk_core`` period.
+The asynchronous reset pins are bounded the same way. Paths between
+``clk_cfg`` and ``clk_core`` are synchronous and are timed in one
+``clk_core`` cycle, which is the tightest relation between the two clocks.
+No multicycle path is used.
+
+Strip port delays are the specification's:
+
+===============  ============  ===============================================
+ports            clock         input and output delay
+===============  ============  ===============================================
+``phy_``         ``clk_phy``   376 ps
+``tsv_``         ``clk_core``  423 ps
+``s_axil_``      ``clk_cfg``   941 ps
+other ports      their clock   half the period in ``func``, 30% in ``shift``
+===============  ============  ===============================================
+
+Configuration clock and ``cfg_phase``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider is a phase register on ``clk_core`` that toggles every cycle.
+It enables the ``clk_cfg`` clock gates at the trunk taps, one for each
+channel slice of the south band and one for the AXI4-Lite slave, so each
+gate passes every second ``clk_core`` pulse. Each channel slice keeps a
+copy of the phase, registered from its western neighbour's copy and
+inverted, so the enable of every gate comes from a nearby flop and all
+copies hold the same phase in each cycle. While the configuration reset is
+active the gates are held open, so the configuration flops receive clock
+edges for their synchronous reset.
+
+A signal launched on ``clk_cfg`` stays valid for two ``clk_core`` cycles.
+Every strobe from ``clk_cfg`` logic into ``clk_core`` logic (a counter
+clear, a read snapshot, a map load) is therefore qualified by the divider
+phase, and acts on one ``clk_core`` edge, the one that coincides with a
+``clk_cfg`` edge.
+
+A master outside the strip sees only ``clk_core``. The top exports the
+phase as ``cfg_phase``, a ``clk_core`` register output that is high in the
+``clk_core`` cycle that ends with a ``clk_cfg`` rising edge.
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+Each pseudo-channel has a separate copy of the pipeline. The PHY delivers 36
+lanes (32 DQ, 4 ECC) deserialized 1:4, so a ``clk_phy`` cycle carries a
+144-bit half burst and a BL8 burst is two consecutive halves. The TSV side
+carries the same 144 bits a cycle in burst order, steered onto 152 lanes.
+
+Write direction, PHY to TSV:
+
+#. The PHY input registers (``clk_phy``) take the write half, its valid bit
+   and the channel's command words.
+#. Command decode (``clk_phy``) checks parity, decodes each word and splits
+   it by pseudo-channel.
+#. The write retiming FIFO carries, in each two-cycle slot, both write
+   halves and both cycles' command fields, each with its valid bit, and the
+   parity error flag.
+#. On the core side the stack ID is decoded to die selects, the write
+   gearbox reorders the half to beat-major, the write steering shifts each
+   group past its failed TSVs, and the TSV write registers drive 152 lanes
+   and the command lanes.
+
+Read direction, TSV to PHY:
+
+#. The TSV capture registers (``clk_core``) take 152 lanes, the read strobe
+   and the first-half marker.
+#. Read steering, a three-input mux per lane, feeds the steered register
+   (144 bits, valid and first) in the next cycle.
+#. The read gearbox, which is wiring only, feeds the write port of the read
+   retiming FIFO in the cycle after.
+#. The PHY side reads the FIFO into the PHY output registers (``clk_phy``).
+
+Read latency is counted from the ``clk_core`` edge that loads half A into
+the TSV capture register (C0) to the ``clk_phy`` edge that loads it into the
+PHY output register.
+
+==========  =====================================================================
+edge        event
+==========  =====================================================================
+C0          capture register holds half A
+C1          steered register holds half A, capture register holds half B
+C2          half A is written into the FIFO slot
+C3          half B is written, and the write pointer advances
+P1          first synchronizer stage, at the first ``clk_phy`` edge after C3
+P1 + 1      second synchronizer stage, the slot is visible to the reader
+P1 + 2      PHY output register holds half A
+==========  =====================================================================
+
+P1 comes at most one cycle after C3 when the pointer crossing is fast, which
+gives at most 6 cycles. When the crossing takes its full bound of one
+period, P1 can come up to two cycles after C3, and the latency is at most
+7 cycles. The requirement is 8. Half B follows one cycle behind half A, so
+its latency from its capture is the same. The steering, gearbox and
+FIFO write stay in the two cycles shown and are not split further.
+
+Retiming FIFOs
+~~~~~~~~~~~~~~
+
+Both clocks have the same frequency, so each FIFO is free-running. The
+writer fills one slot every two cycles whether or not the slot holds valid
+data, and the reader, once started, empties one slot every two cycles. The
+cycle spacing of halves and commands is therefore kept through the FIFO,
+and the latency from each reset is fixed. Throughput does not depend on
+the depth.
+
+The depth is ``FIFO_DEPTH`` slots, set in the tile's package. It is planned
+as 4 and accepted from 3 to 6, and it is the design's sizing parameter (see
+Cells). Storage is clock-gated per half slot behind the clock-gate wrapper.
+
+Slot pointers count in a Johnson code of ``FIFO_DEPTH`` bits, which steps
+through 2 x ``FIFO_DEPTH`` states with one bit changing per step, the wrap
+included. A binary-reflected Gray code over the same number of states
+changes several bits at the wrap when 2 x ``FIFO_DEPTH`` is not a power of
+two (for depth 3, 111 to 000), and a synchronizer could then capture a code
+that never existed.
+
+The reader starts when the synchronized write pointer first shows a
+complete slot, and from then on reads one slot every two cycles without
+looking at the pointers for data. Its steps therefore fall on the same
+cycle of the slot as the synchronized write pointer's. It latches the
+pointer distance that it sees at start and compares the distance with that
+value in each cycle. A slip is reported on ``cfg_err_wr_slip`` or
+``cfg_err_rd_slip`` only when the distance differs from the latched value
+in two consecutive reader cycles. The reader then latches the new distance,
+so a lasting slip is reported once.
+
+================================================  ==========================
+event                                             reported
+================================================  ==========================
+one cycle of synchronizer jitter                  never
+slip of two slots or more                         always
+slip of one slot                                  yes, unless the crossing
+                                                  lies within a cycle of a
+                                                  synchronizer edge
+================================================  ==========================
+
+A one-slot slip is missed only when late synchronizer resolutions bring the
+distance back to the latched value in every second cycle. An absolute test
+such as "within one slot of full" would fire on every slot in normal
+traffic, because the synchronizer lag alone makes the FIFO look nearly
+full to the writer and nearly empty to the reader.
+
+Steering and repair maps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 36-lane group has 38 TSV lanes, two of them spare. The group has a
+repair map of two 6-bit failed-lane positions in each direction. The tile
+sorts the two into ``p_lo < p_hi``, and a position of 38 or more, or a
+repeat of the other, counts as 63 (no failure). The packing of the 192 map
+bits is given in the Interface document, section Repair maps.
+
+On writes, TSV lane ``j`` carries data lane ``j - k(j)`` with
+``k(j) = [j >= p_lo] + [j >= p_hi]``. Failed lanes are driven low, and so
+are lanes that would carry a data lane above 35. On reads, data lane ``i``
+takes TSV lane ``i + k(i)`` with ``k(i) = [i >= p_lo] + [i + 1 >= p_hi]``.
+The read rule is the inverse of the write rule, not the same rule. With
+failures at 10 and 20 the lanes map as follows.
+
+===========  ====================  =====
+TSV lanes    carry                 k
+===========  ====================  =====
+0 to 9       data lanes 0 to 9     0
+10           low (failed)
+11 to 19     data lanes 10 to 18   1
+20           low (failed)
+21 to 37     data lanes 19 to 35   2
+===========  ====================  =====
+
+Data lane 19 is on TSV lane 21. Counting failures at or below 19, as the
+write rule does for TSV lanes, would read it from the failed lane 20. The
+reference model derives its read map by inverting its write map.
+
+The tile registers its ``cfg_`` inputs in ``clk_core`` and registers the
+per-lane selects decoded from those flops, so a lane's steering is a mux of
+three inputs with a registered select.
+
+Gearbox
+~~~~~~~
+
+On the PHY ports a half is lane-major, with bit ``4 * lane + beat``. On the
+TSV side it is beat-major: group ``g`` carries beat ``g``, and data lane
+``i`` of group ``g`` is PHY bit ``4 * i + g``. Both gearboxes are fixed
+wiring. PHY lane ``i`` and TSV lane ``i`` of all four groups share one pin
+column (see Tile outline), so the transposition stays within the column.
+
+Command path
+~~~~~~~~~~~~
+
+Each ``clk_phy`` cycle carries at most one row and one column command for
+the channel. The word formats are given in the Interface document, section
+Command words. Decode checks even parity over the whole word, and routes
+the word by its pseudo-channel bit. The fields cross the write FIFO in the
+slot of their cycle, so each command leaves on the TSV side in the cycle
+that matches its PHY cycle. There the 2-bit stack ID is decoded to four
+one-hot die selects, and a cycle without a command has a zero select and a
+zero field.
+
+With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped and the
+pseudo-channel that it names reports one ``cfg_err_parity`` event for the
+cycle. The flag crosses the FIFO with the slot, so the event is raised on
+``clk_core``.
+
+Configuration
+~~~~~~~~~~~~~
+
+``MODE.ENABLE`` is the maps-loaded bit of a channel. The configuration reset
+clears it, and software sets it after it has loaded the channel's maps.
+While it is low the tile keeps its ports closed: the TSV selects and write
+valid are low, read halves are discarded, and ``phy_ready`` is low. The
+FIFOs keep running. A configuration reset returns the maps to "no failure",
+and because it also clears ``MODE.ENABLE`` it puts no traffic on a failed
+TSV. The timing of a change of ``MODE.ENABLE`` or of a map during
+traffic is given in the Interface document, section Requests that meet.
+
+Resets
+~~~~~~
+
+The tile has ``rst_core_n`` and ``rst_phy_n``. ASAP7's scan flops have no
+asynchronous reset, so flops reset synchronously and data registers carry
+no reset. The effect of each reset alone, and what is lost in flight, is
+given in the Interface document, section Resets.
+
+Each reset pin is synchronized separately into both clocks, through
+synchronizers of equal depth, and each synchronized copy is stretched to at
+least eight cycles of its clock after the pin rises. A short pulse then
+still holds both sides long enough for the write pointer's reset value to
+pass the reader's synchronizer before either side restarts, because eight
+cycles exceed the two synchronizer stages, the one-period crossing bound and
+a two-cycle slot together. A pin must stay low for at least four
+``clk_core`` cycles, so that both clocks sample it.
+
+A retiming FIFO is held in reset while either pin's synchronized copy is
+active in its own clock. After reset the reader starts from the
+synchronized write pointer, not from slot 0, so it does not trail a running
+writer by extra cycles. The reader's output valid is held low while the
+writer's side is in reset, so no stale or torn slot reaches a port.
+
+A reset in mid-traffic can leave half B of a burst at the head of the read
+FIFO. The first-half marker travels with each half from ``tsv_pcN_rd_first``
+to ``phy_pcN_rd_first``, and the PHY side discards halves until the first
+half marked first, so no burst is delivered from the wrong pair of halves.
+
+The PHY port cannot refuse a transfer. The tile therefore drives
+``phy_ready``, which is high only while both FIFOs of both pseudo-channels
+run and ``MODE.ENABLE`` is set, and the PHY starts commands and write data
+only while it is high, so it sends no command that the tile would drop.
+
+Top
+---
+
+=================================================  ===============================  =========================================
+unit                                               clock                            place
+=================================================  ===============================  =========================================
+AXI4-Lite slave                                    ``clk_cfg``                      west end, at the south band
+register bus                                       ``clk_cfg``                      south band
+channel registers x 8                              ``clk_cfg``, counters            south band, below each tile's west edge
+                                                   ``clk_core``
+divider phase register                             ``clk_core``                     southwest corner
+``clk_cfg`` clock gates                            ``clk_core``                     at the trunk taps
+reset synchronizers, scan links, port buffers      each clock                       bands
+=================================================  ===============================  =========================================
+
+The AXI4-Lite slave holds one read and one write outstanding. The register
+bus is a pipelined request chain that runs east along the south band past
+the eight channel slices, with the read data returning west. Each channel
+slice holds ``MODE``, ``MAP0`` to ``MAP5`` and the error counters, and
+drives its tile's ``cfg_`` inputs straight from these registers.
+
+Error counters count on ``clk_core``, so each one-cycle event from a tile
+is counted once. A counter's clear and its read snapshot act on the
+phase-qualified ``clk_core`` edge. An event on that same edge is counted
+after the clear, as given in the Interface document, section Requests that
+meet.
+
+``cfg_phase`` is held low while the configuration logic is in reset.
+
+Scan
+----
+
+The design is fully scanned. Each tile has four chains, two per clock, and
+the top links them from tile 0 at the west end to tile 7.
+
+=======  ============  ============================================
+chain    clock         contents
+=======  ============  ============================================
+0, 1     ``clk_core``  tile chains 0 and 1, tile 0 to tile 7
+2, 3     ``clk_phy``   tile chains 2 and 3, tile 0 to tile 7
+4        ``clk_core``  the top's ``clk_core`` flops
+5        ``clk_cfg``   the top's ``clk_cfg`` flops
+=======  ============  ============================================
+
+A chain holds flops of one clock only, so no shift path crosses between
+clocks. Shift runs at 100 MHz. Chains are stitched by location after a
+first placement.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's core area follows from its cell count, the average cell area and
+the utilization of 54%, which is low because its lanes are wire-bound. The
+planned size assumes an average cell area of 0.17 um\ :sup:`2` (a scan flop
+is 1.35 x 0.27 um, a two-input gate about 0.22 x 0.27 um):
+
+  core area = 25,000 x 0.17 / 0.54 = 7,870 um\ :sup:`2`
+
+At a width to height ratio of 1:1.7 this is about 68 x 116 um, and a core
+margin of 1.08 um on each side makes the tile about 70 x 118 um. The tile
+is resized from the first synthesis with the measured cell area. It routes
+on M1 to M6.
+
+Pc0 fills the west half and pc1 the east half. Each half has 38 lane
+columns, and a column carries the same lane on both edges: PHY lane ``i``
+(both directions, four beats) in column ``i`` on the south edge, and TSV
+lane ``j`` of all four groups and both directions in column ``j`` on the
+north edge. Steering moves data by at most two lanes, so the data of a
+column stays within two columns of it. Within each half the PHY registers
+lie along the south edge, the retiming FIFOs in the middle and the steering
+and TSV registers along the north edge, so each direction flows straight
+between its two edges. Control and command pins sit next to the centre
+line.
+
+=============  ===============================  ====  =================================
+edge           ports                            pins  placement
+=============  ===============================  ====  =================================
+north          ``tsv_``                         698   M3, about 97 nm apart
+south          ``phy_``                         627   M3, in the columns above
+west           ``cfg_``, ``scan_``, ``rst_``    211   M4, two tracks apart, lowest 21 um
+southwest      ``clk_core``, ``clk_phy``        2     M4, below the west pins
+=============  ===============================  ====  =================================
+
+Each pseudo-channel has 349 TSV pins (152 write lanes, write valid, 21 + 4
+row and 13 + 4 column command bits, 152 read lanes, read strobe and first
+marker) and 291 PHY pins (144 + 1 in, 144 + 1 + 1 out). The channel adds 44
+command pins and ``phy_ready`` on the south edge. The north edge is the
+densest: 698 pins over 68 um is about one pin in every third M3 track
+(36 nm pitch). The west edge holds 192 map, 2 mode and 6 event pins, 9 scan
+pins and 2 reset pins, which take about 21 um at two M4 tracks (96 nm)
+apart, in the lowest part of the edge, next to the clock pins.
+
+Strip outline
+~~~~~~~~~~~~~
+
+The tiles sit in one row with plain channels of at most 10 um between
+them. A south band holds the channel registers, the register bus, the clock
+trunks and the PHY port buffers, and the PHY wires cross it on vertical
+layers. A north row holds the TSV port buffers, and the west end holds the
+AXI4-Lite slave and the divider. A halo of 1.08 um surrounds each tile, and
+the strip has a core margin of 0.54 um.
+
+  width = 16 (west end) + 8 x 70 (tiles) + 7 x 10 (channels) + 3 (halos
+  and margins) = about 650 um
+
+  height = 12 (south band) + 118 (tile) + 2.7 (north row) + 3 (halos and
+  margins) = about 136 um
+
+The channels hold no rows and carry the configuration wires from the south
+band to the tiles' west edges. Each PHY and TSV port sits straight below or
+above its tile pin on the same layer, and passes through one buffer next to
+its edge. AXI4-Lite, scan, reset and ``cfg_phase`` ports are on the west
+edge, and the clocks enter at the southwest corner. The top routes signals
+on M1 to M7, and M8 and M9 carry power only.
+
+Clocking
+--------
+
+``clk_core`` and ``clk_phy`` each run as a buffered trunk along the south
+band, on M6 with double width and spacing, with one tap at each tile's
+clock pin. The farthest tap is about 580 um from the source (the west end
+and seven tile pitches of about 80 um), and the taps of the nearer tiles
+are delayed to match it.
+The ``clk_cfg`` gates sit at the ``clk_core`` taps.
+
+The top's registers, in ``clk_core`` and in ``clk_cfg``, are balanced
+to the arrival at the tile registers (tap plus the tile's insertion from
+its timing view), not to the taps. Balanced to the taps they would clock
+200 ps or more before the tile registers that they feed, which would break
+the skew limit and hold on the ``cfg_`` paths.
+
+================================  ===========  ========================
+part of ``clk_core`` insertion    budget (ps)  specification's limit
+================================  ===========  ========================
+tile, from its clock pin          270          350
+trunk, strip pin to tap           295
+margin for the late derate        30
+total, from the strip's pin       595          595
+================================  ===========  ========================
+
+A tile whose insertion exceeds 270 ps takes the excess from the trunk, so
+the two are measured together. Skew is at most 80 ps within a tile and
+100 ps across the hierarchy. Clock buffers at both levels are LVT or SLVT
+cells, about a fifth faster than RVT, and few enough to leave the SLVT
+share unchanged.
+
+Power
+-----
+
+VDD and VSS bumps alternate at a 50 um pitch over the strip, on M9. The
+strip's analysis places the bump grid centred on the strip.
+
+========  ==============================  ====================================
+level     layers                          use
+========  ==============================  ====================================
+tile      M1, M2                          rails
+tile      M5 vertical, M6 horizontal      straps, supply pins on M6
+top       M7 vertical                     straps joined to the tiles' M6 straps
+top       M8 horizontal, M9 vertical      straps, M9 under the bumps
+========  ==============================  ====================================
+
+The tile pitch does not match the bump pitch, so each tile sits at a
+different offset against the bumps. Every instance is analysed, and the
+worst one governs.
+
+Static drop is at most 3% per rail at 1.25 times the peak-load power. Drop
+scales with current, so the limit at the workload's power is
+3 / 1.25 = 2.4%. The drops of the two levels add, and the budget is split
+as 0.5% inside the tile and 1.9% in the top.
+
+Grid sizing
+~~~~~~~~~~~
+
+The grid is sized once, from the first power run at peak load, and is kept
+unchanged through timing closure. Peak load is the testbench's sustained
+workload: all channels bursting back to back, reads alternating with
+writes, with random data. Its activity on the routed netlist gives each
+tile's and the top's power.
+
+Static drop is linear in the resistance of the straps, so a level's drop
+scales with the inverse of its metal density (strap width over pitch). The
+first analysis on the initial grid gives the drop inside the tile, measured
+from its M6 pins, and the drop of the top from the bumps to the tile pins
+at the worst tile. Each level's density is then scaled by its drop over its
+share. The top's share must carry the current of all eight tiles from bumps
+of one supply 100 um apart, which needs dense M8 and M9 straps.
+
+Each pitch holds one VDD and one VSS strap. The initial grid is:
+
+=====  =====  ==========  ==========  ===================
+level  layer  width (um)  pitch (um)  density per supply
+=====  =====  ==========  ==========  ===================
+tile   M5     0.12        5.4         2.2%
+tile   M6     0.288       5.4         5.3%
+top    M7     0.544       5.4         10.1%
+top    M8     1.6         8.0         20%
+top    M9     1.6         10.0        16%
+=====  =====  ==========  ==========  ===================
+
+The M9 pitch is a fifth of the bump pitch, so each bump covers two straps
+of its supply.
+
+==============================================  ==========================
+figure                                          value
+==============================================  ==========================
+tile power at the workload                      from the first power run
+top power at the workload                       from the first power run
+tile drop on the initial grid                   from the first power run
+top drop on the initial grid, worst tile        from the first power run
+sized densities per layer                       from the drops above
+==============================================  ==========================
+
+Budgets
+-------
+
+Tile port delays
+~~~~~~~~~~~~~~~~
+
+The tile's port delays are the strip's figures plus a share of 60 ps for
+the top's side of each path (a port buffer and the wire from the strip's
+edge to the tile pin).
+
+=========  ============  =============  ==========  ===============  ===============
+ports      clock         far side (ps)  share (ps)  tile port (ps)   in the tile (ps)
+=========  ============  =============  ==========  ===============  ===============
+``phy_``   ``clk_phy``   376            60          436              505
+``tsv_``   ``clk_core``  423            60          483              458
+``cfg_``   ``clk_core``  505            60          565              376
+=========  ============  =============  ==========  ===============  ===============
+
+The ``cfg_`` ports do not reach the strip's edge. Their paths run between a
+tile flop and a channel register or counter in the south band, within one
+``clk_core`` cycle. The tile's side is only the flop and its pin wire, so
+the tile keeps 376 ps and the top's logic takes 505 ps before its 60 ps
+share.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 32% of the cells, for the stack's thermal budget.
+Synthesis maps to RVT, and timing repair may use LVT and SLVT.
+
+Cells
+~~~~~
+
+An estimate from the flops and muxes of the pipeline gives fewer tile
+cells than 25,000 at all accepted depths. With the same average cell area
+and utilization, the tile and strip would be:
+
+==========  ===========  ====================  ================
+depth       tile cells   tile core (um)        strip width (um)
+==========  ===========  ====================  ================
+3           14,000       51 x 87               514
+4           16,000       54 x 93               542
+6           21,000       62 x 106              605
+planned     25,000       68 x 116              651
+==========  ===========  ====================  ================
+
+``FIFO_DEPTH`` is set after the first synthesis to the depth that brings
+the tile nearest 25,000 cells. If the tile is still short at depth 6, the
+planned size is corrected in the documents, and the design is neither
+padded nor cut. The measured counts are in the runs record. The limits hold
+twice the planned cells of each level as a ceiling.
