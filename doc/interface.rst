@@ -369,8 +369,13 @@ Registers
 ---------
 
 The AXI4-Lite slave has one write and one read outstanding. Writes and reads
-are answered in the order of their address handshakes. ``AW`` and ``W`` may
-arrive in either order. Address bits 1:0 are ignored. Channel ``C`` has its
+are carried out in the order of their address handshakes, so a read whose
+``AR`` follows a pending ``AW`` waits for that write's ``W``. ``AW`` and
+``W`` may arrive in either order. ``awready`` and ``wready`` stay low from
+their handshake until the ``B`` handshake, and ``arready`` from its
+handshake until the ``R`` handshake. Every access, mapped or not, answers
+18 ``clk_cfg`` cycles after its address handshake (and its ``W``) with a
+free response channel. Address bits 1:0 are ignored. Channel ``C`` has its
 registers at ``0x40 * C`` plus the offset below; addresses from ``0x200``
 up, and offsets not listed, are unmapped.
 
@@ -409,7 +414,8 @@ up, and offsets not listed, are unmapped.
      - 0
      - as ``PARITY_COUNT``, for read FIFO slips
 
-A write to a RW register changes only the bytes whose strobe is set. A
+A write to a RW register changes only the bytes whose strobe is set, so
+``MODE`` changes only when ``wstrb[0]`` is set. A
 write to a count register clears the pseudo-channel 0 counter if
 ``wstrb[1:0]`` is not zero and the pseudo-channel 1 counter if
 ``wstrb[3:2]`` is not zero. An unmapped access has no effect, a write
@@ -434,7 +440,9 @@ Requests that meet
        counted twice
    * - counter read while events arrive
      - the value is taken on one ``clk_core`` edge that coincides with a
-       ``clk_cfg`` edge, and includes every event up to that edge
+       ``clk_cfg`` edge. It includes every event counted before that edge;
+       an event counted on that edge shows in the next read. The top
+       registers each tile event once before it counts it.
    * - ``MAPk`` written while the channel is enabled
      - halves steered from the third ``clk_core`` edge after the register
        changes use the new map, because the tile registers the map and then
@@ -473,7 +481,11 @@ Resets
        ``MODE`` and ``MAPk`` return to their reset values and the counters
        are cleared. With ``ENABLE`` low the tiles close their ports as
        above, but their FIFOs keep running. ``cfg_phase`` is low while the
-       configuration logic is in reset.
+       configuration logic is in reset, from at most one cycle after its
+       reset reaches the divider. The reset passes one register per channel
+       slice, so slice ``C`` enters and leaves reset ``C + 1`` ``clk_core``
+       cycles after the divider, and a response can still appear in the
+       first cycles after the pin falls.
 
 After a reset, ``phy_ready`` rises once both FIFOs of both pseudo-channels
 run and ``MODE.ENABLE`` is set. Read halves that reach the PHY side before
