@@ -37,7 +37,9 @@ Findings
        failures at 10 and 20, data lane 19 is read from the failed TSV 20
        instead of TSV 21. 666 of the 703 two-failure maps lose a read lane.
      - high
-     - Positions are sorted, and reads use
+     - Positions are taken in sorted order (the tile uses an equal
+       comparison form, checked against the sorted rule over all 4,096
+       position pairs), and reads use
        ``k(i) = [i >= p_lo] + [i + 1 >= p_hi]``, the inverse of the write
        rule. A position of 38 or more, or a repeat, means no failure. The
        reference model inverts its write map.
@@ -170,11 +172,10 @@ the design as stated.
 Noted without a change
 ----------------------
 
-* An estimate from the flops and muxes gives about 14,000, 16,000 and
-  21,000 tile cells at FIFO depths 3, 4 and 6. The depth is set from the
-  first synthesis, and if the tile is still short of 25,000 cells at
-  depth 6, the planned size is corrected in the documents. Nothing is
-  padded.
+* An estimate from the flops and muxes gave about 14,000, 16,000 and
+  21,000 tile cells at FIFO depths 3, 4 and 6. The first synthesis gave
+  18,298, 20,409 and 24,577 (see the run records), so ``FIFO_DEPTH`` is 6,
+  the depth nearest 25,000. Nothing is padded.
 * The IR split of 0.5% in the tile and 1.9% in the top at the workload's
   power is reachable only with dense M8 and M9 straps. The grid's sizing
   rationale in the Specification, section Grid sizing, must show it.

@@ -37,12 +37,12 @@ signals on M1 to M7. Its M8 and
 M9 carry its power straps, with M9 under the bumps, so chip-level wires
 must not cross it. VDD and VSS bumps alternate at a 50 um pitch over it.
 
-The tile pitch of 78 um does not match the bump pitch, so each tile sits at
-a different offset against the bumps, and the worst instance governs the
-drop. The IR reports hold for a bump grid centred on the strip. A copy
-placed at another offset against the chip's bump array, or in another
-orientation, needs a separate analysis, and the worse of the two copies
-governs.
+The tile pitch of about 80 um does not match the bump pitch, so each tile
+sits at a different offset against the bumps, and the worst instance
+governs the drop. The IR reports hold for a bump grid centred on the
+strip. A copy placed at another offset against the chip's bump array, or
+in another orientation, needs a separate analysis, and the worse of the
+two copies governs.
 
 Clocks
 ------

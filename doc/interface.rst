@@ -498,10 +498,14 @@ A retiming FIFO latches the distance between the synchronized write pointer
 and its read pointer, in slots, when its reader starts. It reports a slip
 when the distance differs from the latched value in two consecutive reader
 cycles, and then latches the new distance. One cycle of synchronizer
-jitter is never reported. A slip reports at least one event, and one
-event for each slot of change, so a clock that stops for four cycles can
-count one or two events. Parity events are reported whether or not the
-channel is enabled.
+jitter is never reported. A slip of two slots or more reports at least
+one event, and one event for each slot of change, so a clock that stops for
+four cycles counts one or two events. A slip of one slot is not reported
+when the pointer crossing lies within one cycle of a synchronizer edge and
+the synchronizer's timing moves by one cycle at the same moment, because
+the distance then differs only in every second cycle. Parity events are
+not gated by ``MODE.ENABLE``, but words are taken only while
+``phy_ready`` is high, so a closed channel raises no new parity event.
 
 Throughput and latency
 ----------------------
@@ -509,5 +513,5 @@ Throughput and latency
 Each pseudo-channel moves one BL8 burst every two cycles in each direction,
 reads and writes back to back. Read latency, from the ``clk_core`` edge that
 loads half A into the TSV capture register to the ``clk_phy`` edge that
-loads it into the PHY output register, is at most 8 cycles, and 6 to 7 by
-design.
+loads it into the PHY output register, is at most 8 cycles. The design's bound is 7 cycles, and the latency
+is 5 to 6 cycles with a fast pointer crossing.

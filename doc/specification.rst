@@ -53,8 +53,10 @@ The divider's gates are opened by ``scan_en`` like the others, so
 ``clk_cfg`` equals ``clk_core`` during shift.
 
 ``clk_core`` and ``clk_phy`` meet only inside the tile, in the retiming
-FIFOs and in the event synchronizers. Every crossing passes a two-flop
-synchronizer and is bounded by a maximum delay of one ``clk_core`` period.
+FIFOs and in the event synchronizers. Every control signal crosses through
+a two-flop synchronizer, and FIFO data is read only after the pointer of
+its slot has crossed. Every crossing is bounded by a maximum delay of one
+``clk_core`` period.
 The asynchronous reset pins are bounded the same way. Paths between
 ``clk_cfg`` and ``clk_core`` are synchronous and are timed in one
 ``clk_core`` cycle, which is the tightest relation between the two clocks.
@@ -74,15 +76,21 @@ other ports      their clock   half the period in ``func``, 30% in ``shift``
 Configuration clock and ``cfg_phase``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The divider is a phase register on ``clk_core`` that toggles every cycle.
-It enables the ``clk_cfg`` clock gates at the trunk taps, one for each
-channel slice of the south band and one for the AXI4-Lite slave, so each
-gate passes every second ``clk_core`` pulse. Each channel slice keeps a
-copy of the phase, registered from its western neighbour's copy and
-inverted, so the enable of every gate comes from a nearby flop and all
-copies hold the same phase in each cycle. While the configuration reset is
-active the gates are held open, so the configuration flops receive clock
-edges for their synchronous reset.
+The divider at the west end is a phase register on ``clk_core`` that
+toggles every cycle. It enables the ``clk_cfg`` clock gate of the AXI4-Lite
+slave, and a second register beside it drives ``cfg_phase``. Each channel
+slice keeps a copy of the phase, registered from its western neighbour's
+copy and inverted, so the copy equals the divider's phase in every cycle
+in which the slice is out of reset. An assertion checks this. The slice
+drives its own ``clk_cfg`` gate and its counter clears from the copy, so
+every enable path stays within one slice (about 80 um) instead of running
+up to 550 um from the divider. Each gate passes every second ``clk_core``
+pulse.
+
+While the configuration reset is active the gates are held open, and
+``clk_cfg`` runs at the ``clk_core`` rate so that the configuration flops
+receive clock edges for their synchronous reset. The divider's phase and
+``cfg_phase`` are held low in reset.
 
 A signal launched on ``clk_cfg`` stays valid for two ``clk_core`` cycles.
 Every strobe from ``clk_cfg`` logic into ``clk_core`` logic (a counter
@@ -149,8 +157,12 @@ P1 comes at most one cycle after C3 when the pointer crossing is fast, which
 gives at most 6 cycles. When the crossing takes its full bound of one
 period, P1 can come up to two cycles after C3, and the latency is at most
 7 cycles. The requirement is 8. Half B follows one cycle behind half A, so
-its latency from its capture is the same. The steering, gearbox and
-FIFO write stay in the two cycles shown and are not split further.
+its latency from its capture is the same. When half A falls in the second
+half of a slot, the pointer advances at C2 and the reader takes half A one
+cycle after the start of its slot, which gives the same bound. The
+steering, gearbox and FIFO write stay in the two cycles shown and are not
+split further. In tile-level simulation the latency is 5.0 to 5.86
+``clk_core`` periods.
 
 Retiming FIFOs
 ~~~~~~~~~~~~~~
@@ -162,9 +174,10 @@ cycle spacing of halves and commands is therefore kept through the FIFO,
 and the latency from each reset is fixed. Throughput does not depend on
 the depth.
 
-The depth is ``FIFO_DEPTH`` slots, set in the tile's package. It is planned
-as 4 and accepted from 3 to 6, and it is the design's sizing parameter (see
-Cells). Storage is clock-gated per half slot behind the clock-gate wrapper.
+The depth is ``FIFO_DEPTH`` slots, set to 6 in the tile's package. Depths
+from 3 to 6 are accepted, and the depth is the design's sizing parameter
+(see Cells). Storage is clock-gated per half slot behind the clock-gate
+wrapper.
 
 Slot pointers count in a Johnson code of ``FIFO_DEPTH`` bits, which steps
 through 2 x ``FIFO_DEPTH`` states with one bit changing per step, the wrap
@@ -177,36 +190,45 @@ The reader starts when the synchronized write pointer first shows a
 complete slot, and from then on reads one slot every two cycles without
 looking at the pointers for data. Its steps therefore fall on the same
 cycle of the slot as the synchronized write pointer's. It latches the
-pointer distance that it sees at start and compares the distance with that
-value in each cycle. A slip is reported on ``cfg_err_wr_slip`` or
-``cfg_err_rd_slip`` only when the distance differs from the latched value
-in two consecutive reader cycles. The reader then latches the new distance,
-so a lasting slip is reported once.
+pointer distance that it sees at start, held as the write pointer expected
+at its own read pointer, and compares the synchronized write pointer with
+it in each cycle. A slip is reported on ``cfg_err_wr_slip`` or
+``cfg_err_rd_slip`` when the two differ in two consecutive reader cycles.
+The reader then latches the new distance, so each new distance that holds
+for two cycles is reported once. The read FIFO's slip is raised in ``clk_phy`` and passes an
+event synchronizer into ``clk_core``.
 
-================================================  ==========================
-event                                             reported
-================================================  ==========================
-one cycle of synchronizer jitter                  never
-slip of two slots or more                         always
-slip of one slot                                  yes, unless the crossing
-                                                  lies within a cycle of a
-                                                  synchronizer edge
-================================================  ==========================
+=============================================  ================================
+event                                          events from the FIFO
+=============================================  ================================
+one cycle of synchronizer jitter               none
+writer's clock stopped for four cycles         two
+reader's clock stopped for four cycles         one, sometimes two
+=============================================  ================================
 
-A one-slot slip is missed only when late synchronizer resolutions bring the
-distance back to the latched value in every second cycle. An absolute test
-such as "within one slot of full" would fire on every slot in normal
-traffic, because the synchronizer lag alone makes the FIFO look nearly
-full to the writer and nearly empty to the reader.
+A stopped writer clock holds its pointer while the expected value runs on,
+so the distance changes one slot at a time and each slot is reported. A
+stopped reader clock makes the synchronized pointer jump by both slots at
+once. A one-slot slip is missed only when the crossing lies within a cycle
+of a synchronizer edge and the synchronizer's resolution moves by one cycle
+together with the slip, because the distance then differs from the latched
+value in every second cycle only, as with jitter. An assertion in the reader checks that the
+synchronized pointer moves one step at each change, or else that a slip is
+reported within three cycles.
+
+An absolute test such as "within one slot of full" would fire on every slot
+in normal traffic, because the synchronizer lag alone makes the FIFO look
+nearly full to the writer and nearly empty to the reader.
 
 Steering and repair maps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each 36-lane group has 38 TSV lanes, two of them spare. The group has a
-repair map of two 6-bit failed-lane positions in each direction. The tile
-sorts the two into ``p_lo < p_hi``, and a position of 38 or more, or a
-repeat of the other, counts as 63 (no failure). The packing of the 192 map
-bits is given in the Interface document, section Repair maps.
+repair map of two 6-bit failed-lane positions in each direction. The rules
+are written with the two sorted into ``p_lo < p_hi``, where a position of
+38 or more, or a repeat of the other, counts as 63 (no failure). The
+packing of the 192 map bits is given in the Interface document, section
+Repair maps.
 
 On writes, TSV lane ``j`` carries data lane ``j - k(j)`` with
 ``k(j) = [j >= p_lo] + [j >= p_hi]``. Failed lanes are driven low, and so
@@ -228,6 +250,15 @@ TSV lanes    carry                 k
 Data lane 19 is on TSV lane 21. Counting failures at or below 19, as the
 write rule does for TSV lanes, would read it from the failed lane 20. The
 reference model derives its read map by inverting its write map.
+
+The tile does not sort the positions. With the stored positions ``a`` and
+``b``, it counts ``k(j) = [j >= a] + [j >= b and b != a]`` on writes and
+marks lane ``j`` failed when it equals either position. On reads it takes
+``[i >= p_lo]`` as ``[i >= a or i >= b]`` and ``[i + 1 >= p_hi]`` as
+``[i + 1 >= a and i + 1 >= b and b != a]``. A position of 38 or more never
+compares at or below a lane, so only a repeat needs a test of its own. An
+exhaustive comparison over all 4,096 position pairs shows these forms equal
+to the sorted rule.
 
 The tile registers its ``cfg_`` inputs in ``clk_core`` and registers the
 per-lane selects decoded from those flops, so a lane's steering is a mux of
@@ -251,13 +282,16 @@ Command words. Decode checks even parity over the whole word, and routes
 the word by its pseudo-channel bit. The fields cross the write FIFO in the
 slot of their cycle, so each command leaves on the TSV side in the cycle
 that matches its PHY cycle. There the 2-bit stack ID is decoded to four
-one-hot die selects, and a cycle without a command has a zero select and a
-zero field.
+one-hot die selects. A command field is zero whenever its select is zero,
+which includes reset and a closed channel. The write lanes are not cleared
+when write valid is low.
 
 With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped and the
 pseudo-channel that it names reports one ``cfg_err_parity`` event for the
 cycle. The flag crosses the FIFO with the slot, so the event is raised on
-``clk_core``.
+``clk_core``. It is not gated by ``MODE.ENABLE``, so a word taken just
+before a close still reports its event. Words that arrive while
+``phy_ready`` is low are dropped before the check.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -266,10 +300,20 @@ Configuration
 clears it, and software sets it after it has loaded the channel's maps.
 While it is low the tile keeps its ports closed: the TSV selects and write
 valid are low, read halves are discarded, and ``phy_ready`` is low. The
-FIFOs keep running. A configuration reset returns the maps to "no failure",
-and because it also clears ``MODE.ENABLE`` it puts no traffic on a failed
-TSV. The timing of a change of ``MODE.ENABLE`` or of a map during
-traffic is given in the Interface document, section Requests that meet.
+FIFOs keep running. A configuration reset returns the maps to "no failure"
+and clears ``MODE.ENABLE``, so no half or command goes out with its valid
+or select set until the maps are loaded again. The write lanes are not
+cleared meanwhile, so a failed TSV can still toggle.
+
+The tile registers ``cfg_enable`` on ``clk_core``. From the second
+``clk_core`` edge after the register changes, the TSV write registers send
+no select or valid, and the capture register drops read halves. Halves
+captured before that edge still reach the PHY. The registered bit passes a
+two-flop synchronizer into ``clk_phy`` ahead of the ``phy_ready`` register,
+so ``phy_ready`` falls on the fourth ``clk_phy`` edge after the change, or
+on the fifth when the synchronizer resolves late. This is within the five
+cycles of the Interface document, section Requests that meet, which also
+gives the timing of a map change.
 
 Resets
 ~~~~~~
@@ -289,15 +333,19 @@ a two-cycle slot together. A pin must stay low for at least four
 ``clk_core`` cycles, so that both clocks sample it.
 
 A retiming FIFO is held in reset while either pin's synchronized copy is
-active in its own clock. After reset the reader starts from the
-synchronized write pointer, not from slot 0, so it does not trail a running
-writer by extra cycles. The reader's output valid is held low while the
-writer's side is in reset, so no stale or torn slot reaches a port.
+active in its own clock, so both sides of it enter and leave reset nearly
+together. The reader clears its output flags in reset. After reset it
+starts from the synchronized write pointer, not from slot 0, so it does
+not trail a running writer by extra cycles, and it starts only once the
+writer has completed a slot.
 
 A reset in mid-traffic can leave half B of a burst at the head of the read
 FIFO. The first-half marker travels with each half from ``tsv_pcN_rd_first``
-to ``phy_pcN_rd_first``, and the PHY side discards halves until the first
-half marked first, so no burst is delivered from the wrong pair of halves.
+to ``phy_pcN_rd_first``, and after a reset the PHY side discards halves
+until the first half marked first, so no burst is delivered from the wrong
+pair of halves. Only a reset re-arms this discard. Closing and reopening
+the channel does not, so a burst cut by a close can deliver a lone half.
+``phy_pcN_rd_first`` is low whenever ``phy_pcN_rd_valid`` is low.
 
 The PHY port cannot refuse a transfer. The tile therefore drives
 ``phy_ready``, which is high only while both FIFOs of both pseudo-channels
@@ -314,24 +362,61 @@ AXI4-Lite slave                                    ``clk_cfg``                  
 register bus                                       ``clk_cfg``                      south band
 channel registers x 8                              ``clk_cfg``, counters            south band, below each tile's west edge
                                                    ``clk_core``
-divider phase register                             ``clk_core``                     southwest corner
-``clk_cfg`` clock gates                            ``clk_core``                     at the trunk taps
+divider phase register, ``cfg_phase``              ``clk_core``                     southwest corner
+phase copy and reset stages x 8                    ``clk_core``                     south band, in each channel slice
+``clk_cfg`` clock gates x 9                        ``clk_core``                     at the trunk taps
 reset synchronizers, scan links, port buffers      each clock                       bands
 =================================================  ===============================  =========================================
 
-The AXI4-Lite slave holds one read and one write outstanding. The register
-bus is a pipelined request chain that runs east along the south band past
-the eight channel slices, with the read data returning west. Each channel
-slice holds ``MODE``, ``MAP0`` to ``MAP5`` and the error counters, and
-drives its tile's ``cfg_`` inputs straight from these registers.
+Each channel slice holds ``MODE``, ``MAP0`` to ``MAP5`` and the error
+counters, and drives its tile's ``cfg_`` inputs straight from these
+registers.
 
-Error counters count on ``clk_core``, so each one-cycle event from a tile
-is counted once. A counter's clear and its read snapshot act on the
-phase-qualified ``clk_core`` edge. An event on that same edge is counted
-after the clear, as given in the Interface document, section Requests that
-meet.
+Register access
+~~~~~~~~~~~~~~~
 
-``cfg_phase`` is held low while the configuration logic is in reset.
+The AXI4-Lite slave holds one write and one read. It sends them onto the
+register bus in the order of their address handshakes, the write first when
+both come in the same cycle, so a read whose ``AR`` follows a pending
+``AW`` waits for that write's ``W``. ``awready`` and ``wready`` stay low
+from their handshake until the ``B`` handshake, and ``arready`` until the
+``R`` handshake.
+
+The register bus is folded and has a fixed latency. A request runs east
+through one stage in each of the eight slices, turns at the east end and
+returns west through the same slices. A slice acts on a write as the
+request enters its stage, and a read picks up its data there on the way
+east. Every access therefore answers 18 ``clk_cfg`` cycles after its
+handshake (for a write, the later of ``AW`` and ``W``): one cycle to send,
+eight stages each way and one for the response register. Unmapped accesses travel the bus as well, so the
+answers keep their order, and the slave answers them with SLVERR and read
+data 0.
+
+Error counters
+~~~~~~~~~~~~~~
+
+Error counters count on ``clk_core``. The slice registers each tile event
+once before counting it, so a count lands one edge after the tile's pulse
+and each one-cycle event is counted once. A clear is qualified by the
+slice's phase copy and acts on the one ``clk_core`` edge that coincides
+with a ``clk_cfg`` edge, and an event counted on that edge leaves a count
+of 1. A read samples the counter on a ``clk_cfg`` edge and includes every
+event counted before that edge.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The top synchronizes ``rst_cfg_n`` and ``rst_core_n`` into ``clk_core``
+with the same stretch as the tile. It passes ``rst_core_n`` and
+``rst_phy_n`` to the tiles unchanged, because every tile synchronizes both
+pins itself. The synchronized configuration and core resets each pass one
+register per slice, beside the phase copy, so slice ``C`` enters and
+leaves reset ``C + 1`` ``clk_core`` cycles after the west end. A slice
+thus leaves reset in the first cycle in which its phase copy is valid. The
+bus is cleared only when the slave and all eight slices are in reset at
+the same time, which needs a synchronized reset longer than nine
+``clk_core`` cycles. The eight-cycle stretch after the synchronizer
+provides this.
 
 Scan
 ----
@@ -552,21 +637,9 @@ Synthesis maps to RVT, and timing repair may use LVT and SLVT.
 Cells
 ~~~~~
 
-An estimate from the flops and muxes of the pipeline gives fewer tile
-cells than 25,000 at all accepted depths. With the same average cell area
-and utilization, the tile and strip would be:
-
-==========  ===========  ====================  ================
-depth       tile cells   tile core (um)        strip width (um)
-==========  ===========  ====================  ================
-3           14,000       51 x 87               514
-4           16,000       54 x 93               542
-6           21,000       62 x 106              605
-planned     25,000       68 x 116              651
-==========  ===========  ====================  ================
-
-``FIFO_DEPTH`` is set after the first synthesis to the depth that brings
-the tile nearest 25,000 cells. If the tile is still short at depth 6, the
-planned size is corrected in the documents, and the design is neither
-padded nor cut. The measured counts are in the runs record. The limits hold
-twice the planned cells of each level as a ceiling.
+The first synthesis measured the tile at each accepted depth, and depth 6
+brings it nearest the planned 25,000 cells, so ``FIFO_DEPTH`` is 6. The
+strip's own logic comes to 12,164 to 13,340 cells, depending on its
+constraints, against the planned 12,000. The counts are given in the run
+records, section First synthesis and FIFO depth. The limits hold twice the
+planned cells of each level as a ceiling.

@@ -1,0 +1,260 @@
+Verification
+============
+
+The top-level testbench ``hbm_strip_tb`` surrounds ``hbm_strip`` with the
+parts of the die that it serves: a PHY on every channel, a DRAM model
+behind the TSV lanes of every pseudo-channel, and an AXI4-Lite master. It is
+written from the Interface document and the Specification, not from the
+RTL, and it checks the design against its own reference model. A run is
+chosen with ``+test=NAME`` and seeded with ``+seed=N``. It ends with
+``BENCH PASS``, or with ``BENCH FAIL`` after printing each mismatch. The
+design stands once, as ``dut``, and the testbench does not look inside it.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``tb/hbm_ref_pkg.sv``
+     - reference model: command words and parity, pseudo-channel split and
+       die selects, gearbox, repair-map sorting, write steering, read map
+       derived by inverting the write map, map packing, register model
+   * - ``tb/hbm_bench_pkg.sv``
+     - random source, DRAM model, PHY driver, scoreboards
+   * - ``tb/axil_master.sv``
+     - AXI4-Lite master that follows ``cfg_phase``, with protocol checks
+   * - ``tb/hbm_strip_tb.sv``
+     - clocks and resets, the design, one process per clock, the tests
+   * - ``tests/depth_sweep.sh``
+     - the FIFO depth sweep
+
+Both clocks run at ``+period_ns`` rounded to whole picoseconds, so that
+they keep exactly the same period. The phase of ``clk_phy`` is drawn from
+the seed between 2% and 98% of the period, and a test moves it or stops the
+clock by holding ``clk_phy`` low. Inputs change 20% of a period after an
+edge of their own clock, and outputs are sampled at the edge. The AXI4-Lite
+master acts only at ``clk_core`` edges that end a cycle in which
+``cfg_phase`` is high. The random source is the testbench's own, so every
+simulator draws the same stimulus for a seed.
+
+The PHY driver of a channel starts commands and write data only in a cycle
+after one in which ``phy_ready`` was high. A burst is a row command that
+opens the row and a column command in the same cycle, and its write halves
+follow two cycles later, lane-major. In the workload pattern each cycle
+carries one burst, alternately for pseudo-channel 0 and 1, and each
+pseudo-channel alternates writes and reads, so every pseudo-channel moves
+one burst every two cycles with random data. Other runs draw bursts at
+random and add filler commands, some of them with bad parity.
+
+The Interface document passes opcodes through without meaning, so the DRAM
+model defines its own: row opcode 1 opens a row, column opcodes 4 and 5
+write and read, and other opcodes are carried but ignored. The model takes
+the write halves two TSV cycles after a column write, gathers each group
+through the inverted write map of its repair map, and stores the burst
+under its die, bank, row and column. It answers a column read with half A
+two cycles later and half B one cycle after that, ``rd_first`` on half A,
+each group steered by the write rule with the read map, and random data on
+every failed or unused lane, so a read through the wrong lane shows. While
+a channel is in reset or closed, the model drives bursts that no command
+asked for, and the design must discard or deliver them whole.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - check
+   * - commands and write halves
+     - Every command and write half sent while the channel is open leaves
+       on the TSV side of its pseudo-channel with the fields, die select
+       and data that were sent, in order. The distance in cycles between
+       the PHY side and the TSV side is the same for every item from one
+       reset to the next. Bad-parity words are dropped while
+       ``MODE.PARITY_CHECK`` is set and carried while it is clear.
+   * - TSV side
+     - Selects are one-hot or zero, command fields are zero without a
+       select, and failed lanes and lanes past data lane 35 are low.
+   * - read bursts
+     - Half A with ``rd_first`` is followed in the next cycle by half B.
+       Each burst equals the next one that the DRAM model sent, in order,
+       and its latency is at most 8 cycles.
+   * - registers
+     - Every read matches the register model exactly, except the counters
+       below. Unmapped addresses answer SLVERR and change nothing.
+   * - counters
+     - Parity counts are exact whenever they are read with no event in
+       flight. Slip counts are zero at the end of every run but ``slip``.
+       In ``slip`` each slip count of each channel lies between 1 and 4.
+   * - AXI4-Lite
+     - A response comes only for an access that is outstanding and holds
+       until it is taken. Accesses handshaken together are answered write
+       first, and a read then returns the new value.
+   * - control outputs
+     - Valids, selects, ``phy_ready``, ``cfg_phase`` and the AXI4-Lite
+       handshakes are never unknown once the boot reset has acted, which
+       the four-state simulator checks. ``cfg_phase`` alternates in every
+       cycle.
+
+A reset or a closing channel may lose what is in flight, and these items
+are marked as such when the reset or the register write starts. They may
+still arrive until the reset or the close has taken effect, and are then
+dropped from the scoreboards, so that a late delivery shows as stale. A
+read burst may also be cut after its half A has left. Nothing else is
+relaxed: every burst delivered must be whole and in order, and no item
+sent before a reset may arrive after it has taken effect.
+
+.. list-table:: Bounds around resets and closed channels, in cycles
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - event
+     - TSV and PHY ports quiet
+     - ``phy_ready`` low
+   * - ``rst_core_n`` or ``rst_phy_n``
+     - from 8 after the pin falls to 7 after it rises
+     - the same
+   * - ``rst_cfg_n``
+     - TSV side from 24 after the pin falls, PHY reads from 34, until the
+       channel is opened again
+     - from 24 after the pin falls until it is opened again
+   * - ``MODE.ENABLE`` cleared
+     - TSV side from the edge after the write response, PHY reads 10
+       cycles later
+     - from 4 cycles after the write response
+
+``cfg_phase`` must be low from 4 cycles after ``rst_cfg_n`` falls until it
+rises. The configuration reset reaches the channel registers one after
+another along the register bus, which is why its bounds are wider. Around
+it the tile may steer a half with the reset maps as well as with the loaded
+ones (the Interface document, section Requests that meet), and the DRAM
+model accepts either.
+
+The counter rule of the Interface document is checked with bad-parity
+streams on channels 0 and 7: pseudo-channel 0 has an event on every
+``clk_core`` edge and pseudo-channel 1 on every second edge, shifted by one
+edge between two otherwise equal trials. Each trial clears the counter and
+reads it while the events arrive, once as two accesses and once as a write
+and a read handshaken together. The two alternate streams must add up to
+the full stream, the count must lie within the edges that the handshakes
+allow, and the count from the clear to the read must be odd, because both
+are edges of ``clk_cfg`` and the events on both are included. The last
+check reads "includes every event up to that edge" as including the event
+on the edge of the read.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``+test=workload +seed=1``
+     - peak load on all 16 pseudo-channels with random two-failure maps
+       loaded at boot; prints both figures
+   * - ``+test=reset_core +seed=2``
+     - ``rst_core_n`` alone in mid-traffic, once for 16 cycles and once for
+       the minimum of 4, each followed by an access in the first cycle that
+       ``phy_ready`` allows; counters cleared, mode and maps kept
+   * - ``+test=reset_phy +seed=3``
+     - the same with ``rst_phy_n``; counters, mode and maps kept
+   * - ``+test=reset_cfg +seed=4``
+     - ``rst_cfg_n`` alone in mid-traffic with a write and a read
+       outstanding, which must never be answered; reset values read in the
+       first cycle after the reset, maps loaded again, the FIFO spacing
+       unchanged
+   * - ``+test=repair +seed=5``
+     - four map sets in every group: edge pairs (0 and 1, 36 and 37, 0 and
+       37), adjacent and unsorted pairs, repeats, positions of 38 or more,
+       and random two-failure maps; each loaded with the channels closed
+   * - ``+test=parity +seed=6``
+     - bad parity at random and back to back, both words of a cycle for one
+       pseudo-channel and one each; channels 6 and 7 with the check off,
+       then the check switched
+   * - ``+test=counters +seed=7``
+     - exact counts, the strobe rule of the clear, and the counter rule
+       against event streams on both phases of ``clk_cfg``
+   * - ``+test=axi +seed=8``
+     - reset values, unmapped addresses, byte strobes, ignored address bits
+       1:0, ``W`` before ``AW``, slow response takers, a write and a read
+       handshaken together
+   * - ``+test=phase +seed=9``
+     - six ``clk_phy`` phases in one run, from 28 ps to 28 ps short of a
+       period, each set under ``rst_phy_n``; no slip may be counted
+   * - ``+test=slip +seed=10``
+     - ``clk_phy`` stopped for four cycles in mid-traffic; the slips are
+       counted, ``rst_phy_n`` recovers the channels, and no slip follows
+   * - ``+test=enable +seed=11``
+     - channels closed from reset while the PHY sends and the DRAM model
+       answers, maps loaded and then ``MODE.ENABLE`` set per channel, two
+       channels closed in traffic, given new maps and opened again
+
+``FIGURE read_latency_cycles`` is the largest read latency of a run, from
+the ``clk_core`` edge that captures half A on the TSV side to the
+``clk_phy`` edge that loads it into the PHY output register, in
+``clk_core`` periods rounded up. ``FIGURE cycles_per_100_bursts`` is taken
+over 1600 cycles of the workload: for each pseudo-channel, the write
+bursts that complete on the TSV side and the read bursts that complete on
+the PHY side give the cycles per 100 bursts, and the slowest
+pseudo-channel is printed.
+
+The FIFO depth sweep copies the RTL into ``build/tb/depth_N``, sets
+``FIFO_DEPTH`` to each depth from 3 to 6 in the copy of the tile's package,
+and runs ``workload``, ``phase`` and ``slip`` there. It fails if the depth
+cannot be set, a build fails, or any run does not end with ``BENCH PASS``.
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - finding
+     - covered by
+   * - R1
+     - the depth sweep at depths 3 to 6 with ``workload`` and ``phase``
+       (no slip counted), and ``slip`` (slips counted) at every depth
+   * - R2
+     - ``repair``, and the random two-failure maps of every other run
+   * - R3
+     - not a testbench matter: sign-off timing and the skew script
+   * - R4
+     - ``reset_core``, ``reset_phy`` and ``reset_cfg``
+   * - R5
+     - ``counters``
+   * - R6
+     - the depth sweep; see below
+   * - R7
+     - not a testbench matter: the insertion script
+   * - R8
+     - ``FIGURE read_latency_cycles`` of every run, at most 8, with the
+       phases of ``phase``
+
+The cases of the review's second reading are covered by ``phase`` and
+``slip`` (slip rule), ``reset_core``, ``reset_phy`` and ``enable``
+(``phy_ready``), ``reset_cfg`` and ``enable`` (maps-loaded bit),
+``reset_core`` and ``reset_phy`` (torn bursts, and the 4-cycle pulse).
+
+What is not checked
+-------------------
+
+The testbench may not look inside the design, so it cannot see the
+synchronized FIFO pointers that R6 is about. A zero-delay simulation also
+never captures a pointer in transition, so R6 rests on the Johnson code of
+the design and on the sign-off crossing check, and the depth sweep shows
+only that data and slip detection are sound at every depth.
+
+A map written while its channel is enabled is not tested, because software
+clears ``MODE.ENABLE`` first. Counter saturation at ``0xFFFF`` needs 65,535
+events and is not run. Scan chains are checked by their own simulation.
+The exact cycle at which a reset or a close takes effect is checked only
+against the bounds above.
