@@ -63,8 +63,10 @@ Scan
      - chains 0 and 1 hold ``clk_core`` flops, chains 2 and 3 ``clk_phy`` flops
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - ``hbm_strip``
-     - chains 0 to 3 run through tile 0 to tile 7 in order, chain 4 holds
-       the top's ``clk_core`` flops and chain 5 its ``clk_cfg`` flops
+     - chains 0 to 3 run through tile 0 to tile 7 in order and end in one
+       return flop each near the ports (on ``clk_core`` for chains 0 and 1,
+       on ``clk_phy`` for chains 2 and 3); chain 4 holds the top's
+       ``clk_core`` flops and chain 5 its ``clk_cfg`` flops
 
 Chains are stitched after placement. Before stitching, ``scan_out`` is
 driven low and ``scan_in`` is unused.

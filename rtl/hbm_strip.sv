@@ -455,10 +455,25 @@ module hbm_strip
   // Chains 0 to 3 pass through the tiles in order. Chains 4 and 5 hold the top's own flops and
   // are stitched after placement.
   logic [3:0] scan_link [CHANNELS+1];
+  logic [1:0] scan_return_core;
+  logic [1:0] scan_return_phy;
 
   assign scan_link[0] = scan_in[3:0];
-  assign scan_out[3:0] = scan_link[CHANNELS];
+  assign scan_out[3:0] = {scan_return_phy, scan_return_core};
   assign scan_out[5:4] = 2'b00;
+
+  // scan return flops
+  // The tile chains end in tile 7, about 700 um from the scan ports on the west edge. One flop
+  // per chain near the ports splits that return into a register-to-register path, so the
+  // output budget of half a period holds in functional mode. These flops are chain stages
+  // already and are left out of the top's own chains.
+  always_ff @(posedge clk_core) begin
+    scan_return_core <= scan_link[CHANNELS][1:0];
+  end
+
+  always_ff @(posedge clk_phy) begin
+    scan_return_phy <= scan_link[CHANNELS][3:2];
+  end
 
   // tiles
   hbm_tile u_tile0 (
