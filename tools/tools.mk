@@ -103,7 +103,15 @@ EQUIV_BUDGET_S ?= 3600
 EQUIV_TILE_NETLIST ?= $(TILE_NETLIST)
 EQUIV_STRIP_NETLIST ?= $(STRIP_NETLIST)
 
-equiv_liberty = [$(shell echo $(SYNTH_LIBERTY) | sed 's/ /, /g')]
+# Layout repair adds LVT and SLVT cells, so the netlist side reads every flavour.
+EQUIV_VT ?= RVT LVT SLVT
+EQUIV_LIBERTY = $(foreach vt,$(EQUIV_VT), \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+equiv_liberty = [$(shell echo $(EQUIV_LIBERTY) | sed 's/ /, /g')]
 
 # equivalence TOP,NETLIST,STAGES,FOLDER,BLACKBOXES
 define equivalence
