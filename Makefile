@@ -1,0 +1,37 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := check
+
+include tools/tools.mk
+include flow/hbm_tile/stages.mk
+include flow/hbm_strip/stages.mk
+
+SIGNOFF = signoff
+CHECK_OUT = $(BUILD)/check
+
+.PHONY: check bench bench-tile bench-strip early-tile early-strip depth-sweep signoff
+
+# the test command of the README, run by CI on every landing
+check:
+	python3 tests/run_checks.py
+
+bench: bench-tile bench-strip
+
+bench-tile:
+	$(SIGNOFF) run signoff/hbm_tile.toml --only lock,design,bench --out $(CHECK_OUT)/bench_tile
+
+bench-strip:
+	$(SIGNOFF) run signoff/hbm_strip.toml --only lock,design,bench --out $(CHECK_OUT)/bench_strip
+
+early-tile: tile-place
+	$(SIGNOFF) run signoff/hbm_tile.toml --early $(TILE_PLACED_DEF) --out $(CHECK_OUT)/early_tile
+
+early-strip: strip-place
+	$(SIGNOFF) run signoff/hbm_strip.toml --early $(STRIP_PLACED_DEF) --out $(CHECK_OUT)/early_strip
+
+depth-sweep:
+	bash tests/depth_sweep.sh
+
+# every level from a clean checkout, then the whole sign-off
+signoff:
+	$(SIGNOFF) run signoff/hbm_tile.toml --out $(BUILD)/signoff/hbm_tile
+	$(SIGNOFF) run signoff/hbm_strip.toml --out $(BUILD)/signoff/hbm_strip

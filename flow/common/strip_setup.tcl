@@ -1,0 +1,55 @@
+set common_dir [file dirname [file normalize [info script]]]
+source $common_dir/platform.tcl
+source $common_dir/scan.tcl
+source $common_dir/strip_scan.tcl
+
+set strip_build $::env(STRIP_BUILD)
+set tile_master hbm_tile
+
+set_thread_count 4
+
+proc strip_read_lefs {} {
+  read_platform_lefs
+  read_lef $::env(TILE_LEF)
+}
+
+# the slow corner, with the tile's timing view once it exists
+proc strip_read_libs {} {
+  read_platform_libraries slow
+  if {[info exists ::env(TILE_LIB_SLOW)] && $::env(TILE_LIB_SLOW) ne ""} {
+    read_liberty -corner slow $::env(TILE_LIB_SLOW)
+  } else {
+    puts "note: no timing view of $::tile_master, paths into and out of the tiles are not timed"
+  }
+}
+
+proc strip_tiles {} {
+  set tiles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      lappend tiles $inst
+    }
+  }
+  return $tiles
+}
+
+proc strip_um {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc strip_stage_begin {name} {
+  set ::stage_name $name
+  set ::stage_start [clock milliseconds]
+}
+
+# wall time and peak memory of the stage, for the run table
+proc strip_stage_end {} {
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  set peak_kb 0
+  set status_file [open /proc/self/status]
+  foreach line [split [read $status_file] \n] {
+    if {[regexp {^VmHWM:\s+(\d+)} $line -> peak_kb]} break
+  }
+  close $status_file
+  puts [format "stage %s: %.1f s, peak memory %.2f GB" $::stage_name $seconds [expr {$peak_kb / 1048576.0}]]
+}
