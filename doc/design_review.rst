@@ -29,7 +29,7 @@ Findings
        It latches the distance seen at start, and a slip is reported only
        when the distance differs from that value in two consecutive reader
        cycles.
-     - FIFO depth sweep (``tests/depth_sweep``) at depths 3 to 6 with
+     - FIFO depth sweep (``tests/depth_sweep.sh``) at depths 3 to 6 with
        random ``clk_phy`` phase and no slip counted, and ``slip``, in which
        a forced slip is counted
    * - R2
@@ -80,8 +80,8 @@ Findings
      - Every strobe from ``clk_cfg`` into ``clk_core`` logic is qualified
        by the divider phase and acts on one edge. The read snapshot is
        taken on that edge.
-     - ``counters``: clear and read in the cycle of an error event, against
-       the model, and ``phase`` at both divider phases
+     - ``counters``: clear and read in the cycle of an error event, at
+       both divider phases, against the model
    * - R6
      - A binary-reflected Gray pointer over 2 x depth states changes three
        bits at the wrap for depths 3, 5 and 6 (111 to 000 at depth 3), so
@@ -89,9 +89,11 @@ Findings
      - medium
      - Slot pointers count in a Johnson code of 2 x ``FIFO_DEPTH`` states,
        one bit changing per step.
-     - FIFO depth sweep at depths 3 to 6 with random ``clk_phy`` phase,
-       with the testbench's check that each synchronized pointer moves one
-       step per change
+     - ``tests/depth_sweep.sh`` at depths 3 to 6 with random ``clk_phy``
+       phase, with the FIFO's own assertions (every pointer a valid Johnson
+       code, each synchronized pointer moving one step per change unless a
+       slip is reported), since the testbench may not look inside the
+       design; the sign-off crossing check holds the synchronizer structure
    * - R7
      - The insertion split has no margin. With RVT clock buffers, the
        tile's tree, the trunk to the farthest tile and the 5% late derate

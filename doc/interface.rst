@@ -40,7 +40,9 @@ clock gates that pass every second pulse. An AXI4-Lite master that runs on
 ``clk_core`` edge that ends a cycle in which ``cfg_phase`` is high.
 
 Every reset pin must stay low for at least four ``clk_core`` cycles, so that
-both clocks sample it. Inside the tile each pin is synchronized separately
+both clocks sample it. A reset that falls while a read burst is crossing may
+cut it after half A has reached the PHY; every other burst arrives whole and
+in order. Inside the tile each pin is synchronized separately
 into both clocks through synchronizers of equal depth, and each synchronized
 reset is stretched to at least eight cycles of its clock after the pin
 rises. A retiming FIFO is held in reset while either pin's synchronized copy
@@ -437,9 +439,9 @@ Requests that meet
        the new value
    * - counter clear and an error event on the same ``clk_core`` edge
      - the clear acts on exactly one ``clk_core`` edge, the one that
-       coincides with a ``clk_cfg`` edge; an event on that edge is counted
-       after the clear, so the counter reads 1, and no event is lost or
-       counted twice
+       coincides with a ``clk_cfg`` edge; an event counted on that edge is
+       kept after the clear, so the counter reads 1, and no event is lost
+       or counted twice
    * - counter read while events arrive
      - the value is taken on one ``clk_core`` edge that coincides with a
        ``clk_cfg`` edge. It includes every event counted before that edge;
@@ -452,7 +454,9 @@ Requests that meet
        may use either map. Software clears ``MODE.ENABLE`` before it
        changes a map.
    * - ``MODE.ENABLE`` cleared during traffic
-     - from the second ``clk_core`` edge on, commands and write halves
+     - counting from the ``clk_core`` edge at which the register changes
+       (no later than the edge that raises ``bvalid``), from the second
+       ``clk_core`` edge on, commands and write halves
        leave the TSV side with selects and valid low, and read halves are
        discarded; ``phy_ready`` falls within five ``clk_phy`` cycles.
        Halves captured before the second edge still reach the PHY, so a

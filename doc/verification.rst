@@ -41,6 +41,12 @@ master acts only at ``clk_core`` edges that end a cycle in which
 ``cfg_phase`` is high. The random source is the testbench's own, so every
 simulator draws the same stimulus for a seed.
 
+At boot, ``workload`` loads random two-failure maps into every channel and
+``repair`` its edge cases. The reset, phase and slip runs load random maps
+into two channels, and the other channels and runs keep the reset maps,
+which have no failure. While traffic runs, a map register is written only
+while its channel is closed.
+
 The PHY driver of a channel starts commands and write data only in a cycle
 after one in which ``phy_ready`` was high. A burst is a row command that
 opens the row and a column command in the same cycle, and its write halves
@@ -136,17 +142,18 @@ it the tile may steer a half with the reset maps as well as with the loaded
 ones (the Interface document, section Requests that meet), and the DRAM
 model accepts either.
 
-The counter rule of the Interface document is checked with bad-parity
-streams on channels 0 and 7: pseudo-channel 0 has an event on every
-``clk_core`` edge and pseudo-channel 1 on every second edge, shifted by one
-edge between two otherwise equal trials. Each trial clears the counter and
-reads it while the events arrive, once as two accesses and once as a write
-and a read handshaken together. The two alternate streams must add up to
-the full stream, the count must lie within the edges that the handshakes
-allow, and the count from the clear to the read must be odd, because both
-are edges of ``clk_cfg`` and the events on both are included. The last
-check reads "includes every event up to that edge" as including the event
-on the edge of the read.
+The counter rules are checked with bad-parity streams on channels 0 and 7:
+pseudo-channel 0 has an event on every ``clk_core`` edge and
+pseudo-channel 1 on every second edge, shifted by one edge between two
+otherwise equal trials. Each trial clears the counter and reads it while
+the events arrive, once as two accesses and once as a write and a read
+handshaken together. The two alternate streams must add up to the full
+stream, and the count must lie within the edges that the handshakes allow.
+A clear counts the event on its own edge, and a read includes the events
+counted before its edge (the Specification, section Error counters). Both
+act on ``clk_cfg`` edges, so the full stream must read an even number and
+the two alternate streams the same number. A clear that acted on two
+``clk_core`` edges, or on the edge between, would give an odd number.
 
 Runs
 ----
@@ -159,7 +166,7 @@ Runs
      - content
    * - ``+test=workload +seed=1``
      - peak load on all 16 pseudo-channels with random two-failure maps
-       loaded at boot; prints both figures
+       loaded at boot in every channel; prints both figures
    * - ``+test=reset_core +seed=2``
      - ``rst_core_n`` alone in mid-traffic, once for 16 cycles and once for
        the minimum of 4, each followed by an access in the first cycle that
@@ -167,14 +174,17 @@ Runs
    * - ``+test=reset_phy +seed=3``
      - the same with ``rst_phy_n``; counters, mode and maps kept
    * - ``+test=reset_cfg +seed=4``
-     - ``rst_cfg_n`` alone in mid-traffic with a write and a read
-       outstanding, which must never be answered; reset values read in the
-       first cycle after the reset, maps loaded again, the FIFO spacing
-       unchanged
+     - ``rst_cfg_n`` alone in mid-traffic, for 40 cycles and for 4, with a
+       write and a read outstanding, which must never be answered; reset
+       values read in the first cycle after the reset, maps loaded again,
+       the FIFO spacing unchanged
    * - ``+test=repair +seed=5``
-     - four map sets in every group: edge pairs (0 and 1, 36 and 37, 0 and
-       37), adjacent and unsorted pairs, repeats, positions of 38 or more,
-       and random two-failure maps; each loaded with the channels closed
+     - three map sets: edge pairs (0 and 1, 36 and 37, 0 and 37), adjacent
+       and unsorted pairs, repeats and positions of 38 or more in every
+       group of every channel at boot, then the same shifted onto other
+       groups in channels 0 to 3 and random two-failure maps with many
+       adjacent pairs in channels 4 to 7, each loaded while those channels
+       are closed and the others carry traffic
    * - ``+test=parity +seed=6``
      - bad parity at random and back to back, both words of a cycle for one
        pseudo-channel and one each; channels 6 and 7 with the check off,
@@ -183,9 +193,11 @@ Runs
      - exact counts, the strobe rule of the clear, and the counter rule
        against event streams on both phases of ``clk_cfg``
    * - ``+test=axi +seed=8``
-     - reset values, unmapped addresses, byte strobes, ignored address bits
-       1:0, ``W`` before ``AW``, slow response takers, a write and a read
-       handshaken together
+     - reset values, unmapped addresses (some of which would alias a
+       ``MODE`` register if upper address bits were ignored), byte strobes,
+       ignored address bits 1:0, ``W`` before ``AW``, slow response
+       takers, a write and a read handshaken together, then traffic
+       through the maps that the random writes left
    * - ``+test=phase +seed=9``
      - six ``clk_phy`` phases in one run, from 28 ps to 28 ps short of a
        period, each set under ``rst_phy_n``; no slip may be counted
@@ -194,8 +206,9 @@ Runs
        counted, ``rst_phy_n`` recovers the channels, and no slip follows
    * - ``+test=enable +seed=11``
      - channels closed from reset while the PHY sends and the DRAM model
-       answers, maps loaded and then ``MODE.ENABLE`` set per channel, two
-       channels closed in traffic, given new maps and opened again
+       answers, then per channel the maps loaded (odd channels) and
+       ``MODE.ENABLE`` set, two channels closed in traffic while the PHY
+       keeps sending, given new maps and opened again
 
 ``FIGURE read_latency_cycles`` is the largest read latency of a run, from
 the ``clk_core`` edge that captures half A on the TSV side to the
