@@ -33,7 +33,7 @@ tile-scan: $(TILE_BUILD)/scan/3_scan.odb
 tile-place: $(TILE_BUILD)/place/hbm_tile.odb
 tile-picture: $(TILE_BUILD)/place/hbm_tile_placed.png
 tile-lef: $(TILE_LEF)
-tile-views: $(TILE_LEF) $(TILE_VIEWS)/hbm_tile_slow.lib $(TILE_VIEWS)/hbm_tile_fast.lib
+tile-views: $(TILE_LEF) $(foreach corner,slow fast typical,$(TILE_VIEWS)/hbm_tile_$(corner).lib)
 
 $(TILE_BUILD)/floorplan/1_floorplan.odb: $(TILE_FLOW)/1_floorplan.tcl $(tile_common) $(TILE_NETLIST)
 	$(call tile_stage,1_floorplan,$<)
