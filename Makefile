@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/hbm_tile/stages.mk
+include flow/hbm_tile/backend.mk
 include flow/hbm_strip/stages.mk
 
 SIGNOFF = signoff
@@ -35,3 +36,20 @@ depth-sweep:
 signoff:
 	$(SIGNOFF) run signoff/hbm_tile.toml --out $(BUILD)/signoff/hbm_tile
 	$(SIGNOFF) run signoff/hbm_strip.toml --out $(BUILD)/signoff/hbm_strip
+
+# pictures of the README, made from a level's final layout
+PICTURE_WIDTH = 360
+
+define level_picture
+doc/images/$(1)_routed.png: flow/common/picture.tcl $(BUILD)/$(1)/final/$(1).def
+	@mkdir -p $(BUILD)/pictures doc/images
+	PICTURE_DEF=$$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE_FILE=$$(abspath $(BUILD)/pictures/$(1).png) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit $$< > $(BUILD)/pictures/$(1).log 2>&1
+	convert $(BUILD)/pictures/$(1).png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$$@
+endef
+
+$(eval $(call level_picture,hbm_tile))
+$(eval $(call level_picture,hbm_strip))
+
+.PHONY: pictures
+pictures: doc/images/hbm_tile_routed.png doc/images/hbm_strip_routed.png
