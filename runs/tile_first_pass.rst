@@ -10,22 +10,15 @@ Clock tree and routing
 ----------------------
 
 Both clocks were built from their southwest pins with SLVT buffers (BUFx4, BUFx8 and BUFx12f,
-a BUFx16f root) and a skew bound of 40 ps, on clock wire estimates of M5. The tree builder
-reported the following for the second layout::
+a BUFx16f root) and a skew bound of 40 ps, on clock wire estimates of M5. For the second
+layout the tree builder made 455 buffers for ``clk_core`` (latency 166.6 to 176.8 ps, skew
+10.2 ps, largest register slew 37.5 ps) and 379 for ``clk_phy`` (185.9 to 195.9 ps, skew
+10.0 ps, 35.8 ps). The router's own lines are kept in the tools folder's log excerpts.
 
-    [INFO CTS-0018]     Created 455 clock buffers.
-    [INFO CTS-0901]  Latency 166.6 - 176.8 ps, skew 10.2 ps, largest slew at a register 37.5 ps, wire 15650 um
-    [INFO CTS-0018]     Created 379 clock buffers.
-    [INFO CTS-0901]  Latency 185.9 - 195.9 ps, skew 10.0 ps, largest slew at a register 35.8 ps, wire 16328 um
-
-Global routing on M2 to M6 left no overflow once its extra rounds had run, and detailed routing
-ended without a violation in its fifth round::
-
-    [INFO GRT-9038] Overflow of the first routes: 1067 tracks on 684 gcell edges, 41 edges short of tracks.
-    [INFO GRT-9038] Overflow: 18 tracks on 17 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (54.7, 90.1) (57.0, 92.3) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
-    finish: 0 router rule violations
-    finish: 0 wiring faults
+Global routing on M2 to M6 first overflowed by 1,067 tracks on 684 gcell edges, and after its
+extra rounds by 18 tracks on 17 edges with no edge short of tracks; the tightest area, near
+(55, 91) um, was at 99%. Detailed routing ended without a violation in its fifth round, and
+the finishing stage found no router rule violation and no wiring fault.
 
 The clock report (``make tile-clock-report``) measures the insertion from each clock pin at
 the slow corner with derates, on extracted wires of the second layout:
@@ -117,8 +110,12 @@ Open items
 
 - The whole run also failed gate-level simulation of the synthesized netlist in the counter
   test (``BENCH FAIL 8 mismatches``, an even count of events between a clear and a read in
-  channels 0 and 7), from every start. The final netlist passed the same test. This is not
-  caused by the layout and is listed as pending.
+  channels 0 and 7, where the check wanted an odd one), from every start. The simulation of
+  that netlist had been compiled from an earlier copy of the testbench, whose counter check
+  was wrong, while the testbench was still being edited; the final netlist's simulation,
+  compiled a few minutes later, passed. The synthesized netlist was byte-identical in a
+  rerun of ``--only gatesim`` on the committed testbench, which passed 22 of 22. Whole runs
+  are therefore made from a clean checkout of one commit.
 - The record check has no row for the tile in ``runs/signoff.csv`` until a whole run on the
   final layout is made with ``--record``.
 - The second layout was not judged by a whole run. Routing, DRC, LVS, equivalence, crossings,
