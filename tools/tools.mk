@@ -133,3 +133,19 @@ equiv-tile: $(EQUIV_TILE_NETLIST) $(TILE_NETLIST)
 
 equiv-strip: $(EQUIV_STRIP_NETLIST) $(STRIP_NETLIST)
 	$(call equivalence,hbm_strip,$(EQUIV_STRIP_NETLIST),$(STRIP_SYNTH)/stages,$(BUILD)/hbm_strip/equiv,hbm_tile)
+
+# four-state check
+# The clock gate is the kit's own cell model, read where the platform keeps it.
+FOUR_STATE_RTL ?= $(RTL_FILES)
+FOUR_STATE_OUT ?= $(BUILD)/verify/four_state
+FOUR_STATE_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: four-state
+
+four-state:
+	@mkdir -p $(FOUR_STATE_OUT)
+	@test -f $(FOUR_STATE_CELLS) || { echo "FOUR STATE FAIL: no cell models at $(FOUR_STATE_CELLS)"; exit 1; }
+	$(SIM) -nospecify --seed 1 --top four_state_tb $(FOUR_STATE_CELLS) $(FOUR_STATE_RTL) tests/four_state_tb.sv \
+	  > $(FOUR_STATE_OUT)/sim.log 2>&1; status=$$?; \
+	  grep -h 'UNKNOWN\|NONZERO\|FOUR STATE' $(FOUR_STATE_OUT)/sim.log; \
+	  grep -q 'FOUR STATE PASS' $(FOUR_STATE_OUT)/sim.log && exit $$status; exit 1
