@@ -90,7 +90,9 @@ Checks
    * - read bursts
      - Half A with ``rd_first`` is followed in the next cycle by half B.
        Each burst equals the next one that the DRAM model sent, in order,
-       and its latency is at most 8 cycles.
+       and its latency is at least 5 and at most 8 cycles. A shorter one
+       would mean the reader took a slot before its pointer step had
+       passed both synchronizer stages.
    * - registers
      - Every read matches the register model exactly, except the counters
        below. Unmapped addresses answer SLVERR and change nothing.
@@ -184,7 +186,8 @@ Runs
        group of every channel at boot, then the same shifted onto other
        groups in channels 0 to 3 and random two-failure maps with many
        adjacent pairs in channels 4 to 7, each loaded while those channels
-       are closed and the others carry traffic
+       are closed and the others carry traffic, then 23 map sets loaded into
+       channel 0 alone (see below)
    * - ``+test=parity +seed=6``
      - bad parity at random and back to back, both words of a cycle for one
        pseudo-channel and one each; channels 6 and 7 with the check off,
@@ -203,12 +206,24 @@ Runs
        period, each set under ``rst_phy_n``; no slip may be counted
    * - ``+test=slip +seed=10``
      - ``clk_phy`` stopped for four cycles in mid-traffic; the slips are
-       counted, ``rst_phy_n`` recovers the channels, and no slip follows
+       counted, ``rst_phy_n`` recovers the channels, and no slip follows.
+       Each counter is then cleared in turn, and the counts left must
+       stand
    * - ``+test=enable +seed=11``
      - channels closed from reset while the PHY sends and the DRAM model
        answers, then per channel the maps loaded (odd channels) and
        ``MODE.ENABLE`` set, two channels closed in traffic while the PHY
        keeps sending, given new maps and opened again
+
+The map sweep of ``repair`` puts a pair of odd positions two apart in
+every group of channel 0, unsorted in one set and sorted in the next, and
+moves the pair up by two lanes from set to set, so that over 19 sets every
+group holds every odd position from 1 to 37. A lane compare whose
+constant is wrong in its lowest bit differs from the right one only at an
+odd position. The last four sets hold positions past the last lane (40 and
+48, and 38 and 56, each pair in both orders), which a stuck bit would bring
+below it. The sweep runs on channel 0 alone, because each set costs
+about 400 ns of simulated time per channel.
 
 ``FIGURE read_latency_cycles`` is the largest read latency of a run, from
 the ``clk_core`` edge that captures half A on the TSV side to the
@@ -245,7 +260,7 @@ Design review findings
    * - R5
      - ``counters``
    * - R6
-     - the depth sweep; see below
+     - the depth sweep and the FIFO testbench; see below
    * - R7
      - not a testbench matter: the insertion script
    * - R8
@@ -262,12 +277,124 @@ What is not checked
 
 The testbench may not look inside the design, so it cannot see the
 synchronized FIFO pointers that R6 is about. A zero-delay simulation also
-never captures a pointer in transition, so R6 rests on the Johnson code of
-the design and on the sign-off crossing check, and the depth sweep shows
-only that data and slip detection are sound at every depth.
+never captures a pointer in transition. The FIFO testbench stands in for
+that with a synchronizer that takes either the old or the new value of a
+bit that changed near the edge, which is all a one-bit-per-step code can
+show. A value held between the two, and a crossing slower than one period,
+are left to the sign-off crossing check.
 
 A map written while its channel is enabled is not tested, because software
 clears ``MODE.ENABLE`` first. Counter saturation at ``0xFFFF`` needs 65,535
 events and is not run. Scan chains are checked by their own simulation.
 The exact cycle at which a reset or a close takes effect is checked only
 against the bounds above.
+
+The eight-cycle reset stretch in each clock is margin for a slow pointer
+crossing, which a zero-delay simulation does not have. A reader released
+early waits for the next slot, and ready waits for the other clock, so a
+shorter stretch in one clock shows at no port even with the 4-cycle pulse.
+It rests on the Specification, section Resets, and on review.
+
+Checks outside the testbench
+----------------------------
+
+Three scripts check what the testbench cannot reach. Each prints one line
+per item and a verdict, and exits 1 on a failure, a failed build or a
+missing input. Their work goes into ``build/verify/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - check
+   * - ``tests/fifo_jitter.sh``
+     - the retiming FIFO alone, with ``tests/fifo/fifo_tb.sv`` and the
+       synchronizer model ``tests/fifo/sync_bit_jitter.sv``
+   * - ``tests/four_state.sh``
+     - control outputs of ``hbm_strip`` in the four-state simulator, through
+       ``make four-state``, with ``tests/four_state_tb.sv``
+   * - ``tests/scan_shift.py NETLIST TOP CHAINS``
+     - a shift through every scan chain of a stitched netlist
+
+FIFO testbench
+~~~~~~~~~~~~~~
+
+Two FIFOs of 16 data bits, one with ``ALIGN_FIRST`` set, sit between a
+write clock and a read clock of 941 ps. The read clock rises a set phase
+after the write clock. The synchronizer model replaces ``sync_bit``, and its
+first stage takes the old value at random when its input changed less than
+150 ps before the edge, so at phases from 1 to 149 ps the reader sees the
+write pointer one cycle late about once in every four cycles. The writer
+sends a sequence number every cycle. The testbench checks order, that no
+cycle is skipped once the reader runs, that the latency is constant from
+each reset, that no slip is reported, and that the aligned copy starts on a
+first half. It then stops the write clock and the read clock for four
+cycles each, expects a slip for each stop and none in the 500 cycles
+after, and ends with a reset in traffic. The script builds it with
+Verilator at depths 3, 4 and 6 and runs phases of 0, 1, 40, 75, 110, 149,
+300, 470, 700 and 940 ps with seeds 1 to 3. Each line reports the read
+cycles in which the synchronized pointer differed from the expected one,
+which the slip rule must let pass.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+The testbench holds all three resets for 20 cycles, releases them, and
+drives random known values on the PHY and TSV inputs of the channels,
+which stay closed. From 40 cycles after the release it checks at every
+edge of both clocks, for 256 cycles, that no valid, first, ready, select,
+TSV command, ``cfg_phase``, AXI4-Lite handshake or response, or
+``scan_out`` is X or Z, and at the end that the TSV commands are zero. The
+clock gate is the kit's cell model, read from the platform at run time.
+
+Scan shift
+~~~~~~~~~~
+
+The script builds an Icarus testbench around the netlist with the kit's
+cell models. Low and super-low threshold cells take the model of the
+regular cell under their own name, and cells without pins (taps, fill)
+become empty modules. Each flop output is given 10 ps of delay, because
+in the zero-delay clock tree a flop further down the tree could otherwise
+take its neighbour's new value. With ``scan_en`` high it shifts a random
+pattern into every chain at once and checks that each ``scan_out`` shows
+it after exactly the chain's length, and after the last shift that every
+flop of the chain list holds its own bit, so a reordered chain fails as
+well as a broken one. A scan flop has only ``QN``, so the expected value of
+each flop counts one inversion per flop and per inverter on the scan path.
+The chain list is the one that stitching writes beside the netlist
+(``scan_chains.txt``). For the tile::
+
+    python3 tests/scan_shift.py build/hbm_tile/place/hbm_tile.v hbm_tile \
+        build/hbm_tile/place/scan_chains.txt --work build/verify/scan_tile_place
+
+The strip's list holds only its own chains 4 and 5. With
+``--blackbox build/hbm_tile/final/hbm_tile.v`` the tiles become empty
+modules, and chains 0 to 3, which pass through them, go unchecked.
+
+Deliberate faults
+~~~~~~~~~~~~~~~~~
+
+Each check has been seen to fail on a broken input. The faults are applied
+to copies in ``build/verify/``, never to ``rtl/`` or to a build result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - fault
+     - run
+     - failure
+   * - ``tests/faults/slip_single_cycle.patch``: a slip on a single
+       differing cycle
+     - ``tests/fifo_jitter.sh --fault slip_single_cycle``
+     - false slips at every phase from 1 to 149 ps
+   * - ``tests/faults/bvalid_no_reset.patch``: ``s_axil_bvalid`` without
+       reset
+     - ``tests/four_state.sh --fault bvalid_no_reset``
+     - ``s_axil_bvalid`` unknown
+   * - ``tests/faults/swap_scan_inputs.py``: two scan inputs of chain 1
+       swapped in a copy of the netlist
+     - ``tests/scan_shift.py`` on the copy
+     - chain 1 shows the pattern early, and its flops hold the wrong bits
+

@@ -16,6 +16,7 @@ package hbm_bench_pkg;
   localparam int READ_LATENCY = 2;
 
   localparam int LATENCY_LIMIT = 8;
+  localparam int LATENCY_FLOOR = 5;
   localparam int ERROR_PRINT_LIMIT = 30;
   localparam int POOL_SIZE = 256;
 
@@ -555,6 +556,8 @@ package hbm_bench_pkg;
           fail($sformatf("%s read burst reached the PHY before its capture", name()));
         if (latency > LATENCY_LIMIT && !lenient)
           fail($sformatf("%s read latency %0d cycles (%0.3f)", name(), latency, cycles));
+        if (cycles < LATENCY_FLOOR && !lenient)
+          fail($sformatf("%s read latency %0.3f cycles, below %0d", name(), cycles, LATENCY_FLOOR));
         if (!lenient && latency > max_latency)
           max_latency = latency;
         reads_delivered++;

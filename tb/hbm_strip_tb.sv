@@ -761,6 +761,35 @@ module hbm_strip_tb;
     return vector;
   endfunction
 
+  // Pairs of odd positions two apart, unsorted and sorted in turn, walk over
+  // every lane, because a lane compare whose constant is wrong in its lowest
+  // bit differs only at an odd position. The last rounds put both positions
+  // past the last lane, in both orders.
+  localparam int WALK_ROUNDS = 23;
+
+  function automatic map_vector_t walking_map(int round);
+    int beyond [4][2] = '{'{40, 48}, '{48, 40}, '{38, 56}, '{56, 38}};
+    map_vector_t vector;
+    vector = '1;
+    for (int pc = 0; pc < PCS; pc++)
+      for (int direction = 0; direction < 2; direction++)
+        for (int group = 0; group < GROUPS; group++) begin
+          int step;
+          int high;
+          int low;
+          int first;
+          int second;
+          step = (round + (pc * 2 + direction) * GROUPS + group) % 19;
+          high = 2 * step + 1;
+          low = high == 1 ? 37 : high - 2;
+          first = round >= 19 ? beyond[round - 19][0] : round % 2 ? low : high;
+          second = round >= 19 ? beyond[round - 19][1] : round % 2 ? high : low;
+          vector = set_position(vector, pc, direction, group, 0, 6'(first));
+          vector = set_position(vector, pc, direction, group, 1, 6'(second));
+        end
+    return vector;
+  endfunction
+
   task automatic load_maps(int channel, map_vector_t vector);
     for (int word = 0; word < MAP_WORDS; word++)
       axi_write(register_address(channel, OFFSET_MAP + 4 * word), vector[32 * word +: 32]);
@@ -1159,6 +1188,15 @@ module hbm_strip_tb;
       open_channels(closing);
       wait_core(250);
     end
+
+    // map sweep on channel 0 while the others carry traffic
+    for (int round = 0; round < WALK_ROUNDS; round++) begin
+      close_channel(0, 0);
+      wait_core(20);
+      load_maps(0, walking_map(round));
+      open_channels(8'b1);
+      wait_core(60);
+    end
     final_checks();
   endtask
 
@@ -1526,8 +1564,14 @@ module hbm_strip_tb;
     pulse_reset("phy", 16, -1, 1);
     wait_ready('1, 100);
     cfg_phase_watch = 1;
+
+    // a clear leaves the other counters of its channel
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      axi_write(register_address(channel, OFFSET_PARITY_COUNT), '0, 4'hF);
+      check_register(register_address(channel, OFFSET_WR_SLIP_COUNT));
+      check_register(register_address(channel, OFFSET_RD_SLIP_COUNT));
       axi_write(register_address(channel, OFFSET_WR_SLIP_COUNT), '0, 4'hF);
+      check_register(register_address(channel, OFFSET_RD_SLIP_COUNT));
       axi_write(register_address(channel, OFFSET_RD_SLIP_COUNT), '0, 4'hF);
     end
     wait_core(200);
