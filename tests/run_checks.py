@@ -7,10 +7,12 @@ import time
 SIGNOFF_CORES = "4"
 
 CHECKS = [
-    ("bench_strip", ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench",
+    ("bench_strip", ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench,mutants",
                      "-j", SIGNOFF_CORES, "--out", "build/check/bench_strip"]),
-    ("bench_tile", ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench",
+    ("bench_tile", ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench,mutants",
                     "-j", SIGNOFF_CORES, "--out", "build/check/bench_tile"]),
+    ("fifo_jitter", ["bash", "tests/fifo_jitter.sh"]),
+    ("four_state", ["bash", "tests/four_state.sh"]),
     ("tile_placement", ["make", "tile-place"]),
     ("tile_equivalence", ["make", "equiv-tile", "EQUIV_TILE_NETLIST=build/hbm_tile/place/hbm_tile.v"]),
     ("tile_early", ["signoff", "run", "signoff/hbm_tile.toml", "--early", "build/hbm_tile/place/hbm_tile.def",
