@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/hbm_tile/stages.mk
 include flow/hbm_tile/backend.mk
 include flow/hbm_strip/stages.mk
+include flow/hbm_strip/backend.mk
 
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD)/check

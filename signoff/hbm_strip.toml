@@ -32,13 +32,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped for scan flops and stitched into chains 4 and 5 after global placement"
 
-# reset synchronizers of the top; rst_phy_n and rst_core_n are also synchronized inside every tile
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset of an address selects nothing"
+
+# reset synchronizers of the top, beside those inside every tile
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 to = ["u_core_reset.u_sync.stage", "u_cfg_reset.u_sync.stage"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and is synchronized into clk_core by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_phy_n"]
+to = ["u_tile*.rst_core_n", "u_tile*.rst_phy_n"]
+modes = ["func"]
+reason = "both reset pins reach the tiles raw, and every tile synchronizes each of them into both of its clocks, which the tile's own crossings check proves"
 
 # The bumps alternate VDD and VSS on a 50 um grid, and each 16 um pad feeds the M9 straps of its net beneath it.
 [power]

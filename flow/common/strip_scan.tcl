@@ -1,3 +1,40 @@
+# Every flop but the kept ones becomes a scan flop. Flops that are stages of
+# the tile chains already stay plain, so they join no chain of the top.
+proc strip_scan_swap {enable_port kept_pattern} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [scan_port_net $block $enable_port]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    set twin_name [scan_twin_name $master_name]
+    if {$twin_name eq ""} {
+      if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        error "scan: $name ($master_name) has no scan twin"
+      }
+      continue
+    }
+    if {[string match $kept_pattern $name]} {
+      incr kept
+      continue
+    }
+    set twin [odb::dbInst_create $block [$db findMaster $twin_name] ${name}__scan]
+    foreach pin {CLK D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$twin findITerm $pin] connect $net
+      }
+    }
+    [$twin findITerm SE] connect $enable_net
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr swapped
+  }
+  return [list $swapped $kept]
+}
+
 # clk_core, or clk_cfg behind one of the divider's clock gates
 proc strip_scan_domain {inst} {
   set net [[$inst findITerm CLK] getNet]

@@ -23,6 +23,18 @@ proc strip_read_libs {} {
   }
 }
 
+# several corners, each with the tile's timing view of that corner
+proc strip_read_corners {corners} {
+  read_platform_libraries $corners
+  foreach corner $corners {
+    set variable TILE_LIB_[string toupper $corner]
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+      error "no $corner timing view of $::tile_master ($variable)"
+    }
+    read_liberty -corner $corner $::env($variable)
+  }
+}
+
 proc strip_tiles {} {
   set tiles {}
   foreach inst [[ord::get_db_block] getInsts] {

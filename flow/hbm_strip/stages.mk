@@ -8,24 +8,28 @@ STRIP_FLOW = flow/hbm_strip
 STRIP_BUILD ?= $(BUILD)/hbm_strip
 STRIP_NETLIST ?= $(STRIP_BUILD)/synth/hbm_strip.v
 STRIP_SDC ?= constraints/hbm_strip.sdc
-TILE_VIEWS ?= $(BUILD)/hbm_tile/views
-TILE_LEF ?= $(TILE_VIEWS)/hbm_tile.lef
-# The top is placed against the tile's slow timing view, which the tile's
-# flow writes from its placed database.
-TILE_LIB_SLOW ?= $(TILE_VIEWS)/hbm_tile_slow.lib
+# The tile's own stages use TILE_VIEWS and TILE_LEF for the placed views,
+# so the top names the routed views apart.
+STRIP_TILE_VIEWS ?= $(BUILD)/hbm_tile/views_routed
+STRIP_TILE_LEF ?= $(STRIP_TILE_VIEWS)/hbm_tile.lef
+STRIP_TILE_LIB_SLOW ?= $(STRIP_TILE_VIEWS)/hbm_tile_slow.lib
+STRIP_TILE_LIB_FAST ?= $(STRIP_TILE_VIEWS)/hbm_tile_fast.lib
+STRIP_TILE_LIB_TYPICAL ?= $(STRIP_TILE_VIEWS)/hbm_tile_typical.lib
 STRIP_PLACED_DEF = $(STRIP_BUILD)/place/hbm_strip.def
 
 strip_environment = STRIP_BUILD=$(abspath $(STRIP_BUILD)) \
   STRIP_NETLIST=$(abspath $(STRIP_NETLIST)) STRIP_SDC=$(abspath $(STRIP_SDC)) \
-  TILE_LEF=$(abspath $(TILE_LEF)) TILE_LIB_SLOW=$(if $(TILE_LIB_SLOW),$(abspath $(TILE_LIB_SLOW)))
+  TILE_LEF=$(abspath $(STRIP_TILE_LEF)) TILE_LIB_SLOW=$(abspath $(STRIP_TILE_LIB_SLOW)) \
+  TILE_LIB_FAST=$(abspath $(STRIP_TILE_LIB_FAST)) TILE_LIB_TYPICAL=$(abspath $(STRIP_TILE_LIB_TYPICAL))
 strip_common = flow/common/strip_setup.tcl flow/common/strip_scan.tcl flow/common/platform.tcl \
   flow/common/scan.tcl
 
-# run STAGE,SCRIPT: a stage's log is kept, and its tail is shown if it fails
+# run STAGE,SCRIPT: a stage's log is kept, and its tail is shown if it fails.
+# A stage that fails after writing its database removes it.
 define strip_stage
 	@mkdir -p $(STRIP_BUILD)/logs $(@D)
 	$(strip_environment) $(PNR) $(2) > $(STRIP_BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -n 20 $(STRIP_BUILD)/logs/$(1).log; exit 1; }
+	  || { tail -n 20 $(STRIP_BUILD)/logs/$(1).log; rm -f $@; exit 1; }
 	@grep -h '^stage ' $(STRIP_BUILD)/logs/$(1).log
 endef
 
@@ -38,7 +42,7 @@ strip-place: $(STRIP_BUILD)/place/hbm_strip.odb
 strip-picture: $(STRIP_BUILD)/place/hbm_strip_placed.png
 
 $(STRIP_BUILD)/floorplan/1_floorplan.odb: $(STRIP_FLOW)/1_floorplan.tcl $(strip_common) \
-  $(STRIP_NETLIST) $(TILE_LEF)
+  $(STRIP_NETLIST) $(STRIP_TILE_LEF)
 	$(call strip_stage,1_floorplan,$<)
 
 $(STRIP_BUILD)/pdn/2_pdn.odb: $(STRIP_FLOW)/2_pdn.tcl $(strip_common) \
@@ -49,7 +53,7 @@ $(STRIP_BUILD)/scan/3_scan.odb: $(STRIP_FLOW)/3_scan.tcl $(strip_common) $(STRIP
 	$(call strip_stage,3_scan,$<)
 
 $(STRIP_BUILD)/place/hbm_strip.odb: $(STRIP_FLOW)/4_place.tcl $(strip_common) \
-  $(STRIP_BUILD)/scan/3_scan.odb $(STRIP_SDC) $(TILE_LIB_SLOW)
+  $(STRIP_BUILD)/scan/3_scan.odb $(STRIP_SDC) $(STRIP_TILE_LIB_SLOW)
 	$(call strip_stage,4_place,$<)
 
 $(STRIP_PLACED_DEF) $(STRIP_BUILD)/place/hbm_strip.v: $(STRIP_BUILD)/place/hbm_strip.odb
