@@ -50,7 +50,13 @@ doc/images/$(1)_routed.png: flow/common/picture.tcl $(BUILD)/$(1)/final/$(1).def
 endef
 
 $(eval $(call level_picture,hbm_tile))
-$(eval $(call level_picture,hbm_strip))
+
+doc/images/hbm_strip_routed.png: flow/hbm_strip/picture.tcl $(BUILD)/hbm_strip/final/hbm_strip.def
+	@mkdir -p $(BUILD)/pictures doc/images
+	$(strip_environment) PICTURE_DEF=$(abspath $(BUILD)/hbm_strip/final/hbm_strip.def) \
+	  PICTURE_PNG=$(abspath $(BUILD)/pictures/hbm_strip.png) QT_QPA_PLATFORM=offscreen openroad -exit $< \
+	  > $(BUILD)/pictures/hbm_strip.log 2>&1
+	convert $(BUILD)/pictures/hbm_strip.png -resize 720x -colors 64 PNG8:$@
 
 .PHONY: pictures
 pictures: doc/images/hbm_tile_routed.png doc/images/hbm_strip_routed.png
