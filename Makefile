@@ -33,10 +33,17 @@ early-strip: strip-place
 depth-sweep:
 	bash tests/depth_sweep.sh
 
-# every level from a clean checkout, then the whole sign-off
-signoff:
-	$(SIGNOFF) run signoff/hbm_tile.toml --out $(BUILD)/signoff/hbm_tile
-	$(SIGNOFF) run signoff/hbm_strip.toml --out $(BUILD)/signoff/hbm_strip
+# every level from a clean checkout, then the whole sign-off and the project's own checks
+SIGNOFF_JOBS ?= 4
+
+signoff: tile-gds tile-routed-views strip-gds
+	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbm_tile
+	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbm_strip
+	$(MAKE) tile-clock-report strip-clock-report
+	bash tests/fifo_jitter.sh
+	bash tests/four_state.sh
+	bash tests/depth_sweep.sh
+	python3 tests/scan_shift.py $(BUILD)/hbm_tile/final/hbm_tile.v hbm_tile $(BUILD)/hbm_tile/place/scan_chains.txt
 
 # pictures of the README, made from a level's final layout
 PICTURE_WIDTH = 360

@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run that decided something. WNS and hold are at the slow and
+fast corner with the specification's uncertainty and 5% derates; before the
+clock tree the clocks are ideal. The records beside this file give the report
+lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tile synthesis, ``FIFO_DEPTH`` 3 to 6
+     - f738e31
+     - netlist
+     - +1 to +37 (estimate)
+     - 0
+     - not timed
+     - none
+     - none
+     - 18,298 to 24,577 cells
+     - First synthesis and FIFO depth
+   * - strip synthesis, tile as a black box
+     - f738e31
+     - netlist
+     - +8 (estimate)
+     - 0
+     - not timed
+     - none
+     - none
+     - 13,340 cells
+     - First synthesis and FIFO depth
+   * - tile placement
+     - 0e15b74
+     - global placement
+     - +99.9
+     - 0
+     - -9.2 (ideal clocks)
+     - 0 (trial route)
+     - none
+     - 5,977 um2, 56.0%
+     - First pass of the tile back end
+   * - strip placement, placed tile views
+     - 0e15b74
+     - global placement
+     - -370.7
+     - -106,700
+     - not timed
+     - 1 track (trial route)
+     - none
+     - 26,588 cells and 10,723 port buffers
+     - First pass of the strip back end
+   * - tile first pass, layout 1
+     - e341785
+     - GDS, whole sign-off (FAIL)
+     - +123.3
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6,364 um2 cells, die 11,140 um2
+     - First pass of the tile back end
+   * - tile first pass, layout 2
+     - e341785
+     - GDS, sign-off of slack, clocks, placement and electrical
+     - +115.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,784 um2 cells, die 11,140 um2
+     - First pass of the tile back end
+   * - tile whole sign-off from a clean checkout
+     - c67798b
+     - GDS, whole sign-off (FAIL on record only)
+     - +115.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,784 um2 cells, die 11,140 um2, 64.0%
+     - First pass of the tile back end
+   * - strip first pass
+     - 31124ff
+     - GDS, whole sign-off (FAIL)
+     - +30.7
+     - 0
+     - +11.5
+     - 0
+     - 0 (240 of 1,200 windows)
+     - 36,127 cells, die 115,812 um2
+     - Strip to GDS, first pass

@@ -1,0 +1,86 @@
+# HBM channel interface strip
+
+`hbm_strip` is the channel interface between the PHY and the TSV field of an
+HBM base die, in ASAP7 at 1.0625 GHz. It serves eight of the die's sixteen
+channels and is placed twice on the die. Each channel is one instance of the
+hardened tile `hbm_tile`: command/address parity check and decode, the
+pseudo-channel split with die selects, retiming FIFOs between the PHY and
+core clocks in both directions, the gearbox that puts each pseudo-channel's
+36 lanes into burst order on 144 TSV lanes, and the steering that moves each
+lane group past up to two failed TSVs onto 152 lanes. The top holds the
+AXI4-Lite registers (mode, repair maps, error counters), the `clk_cfg`
+divider and the clock, reset and scan distribution.
+
+![routed tile](doc/images/hbm_tile_routed.png)
+
+The routed `hbm_tile` (81.4 x 136.9 um; PHY pins on the south edge, TSV pins
+on the north edge). The routed strip, 740.8 x 156.3 um, is in
+`doc/images/hbm_strip_routed.png`.
+
+**Status: not signed off.** No level has reached SIGNOFF PASS yet. The open
+items are listed in `signoff/pending` and in the table below.
+
+## Targets and results
+
+| target | limit | result | run |
+|---|---|---|---|
+| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, sign-off bench check of 9d78aa9 |
+| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, 9d78aa9 |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,577 at `FIFO_DEPTH` 6 | first synthesis, runs/synthesis.rst |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,164 to 13,340 | first synthesis, runs/synthesis.rst |
+| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +115.9 ps, hold +6.4 ps | tile whole sign-off from a clean checkout of c67798b |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +30.7 ps, hold +11.5 ps | strip whole sign-off, runs/strip_first_pass.rst (31124ff) |
+| tile static IR drop, workload power | 0.5% per rail (3% at 1.25 x peak load, shared) | 0.24% | tile whole sign-off, c67798b |
+| strip static IR drop, workload power | 1.9% per rail | 1.68% | strip whole sign-off, 31124ff |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | not yet reported by its own script | open |
+| SLVT share of cells | at most 32% | about 7% in the tile (clock buffers and repair) | tile back end, runs/tile_first_pass.rst; no own script yet |
+| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 11.8 ps in the tile; 32.6 ps across the hierarchy | tile sign-off (c67798b); `tests/clock_skew_strip.tcl` on the strip (31124ff) |
+| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182 ps; 420 ps | `tests/clock_report.tcl` (tile, e341785); `tests/clock_skew_strip.tcl` (strip, 31124ff) |
+| tile sign-off | SIGNOFF PASS | 27 checks passed; record failed on its own stale pending row | tile whole sign-off, c67798b |
+| strip sign-off | SIGNOFF PASS | FAIL: coverage, gatesim, levels, record open (see `signoff/pending`) | strip whole sign-off, 31124ff |
+
+Each figure names the commit whose files made it, and the run records in
+`runs/` give the report lines behind it. The tile's figures rest on its
+own whole run; the strip is timed with the tile's Liberty views, so its
+slack leaves out paths inside the tiles, and no flat timing across the
+hierarchy has been run yet.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench and its reference model |
+| `tests/` | the project's own checks: FIFO depth sweep, floorplan check, CI driver |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | layout stages of each level, in OpenROAD's Tcl |
+| `tools/` | the synthesis script, the make include and the notes on the tools that run each step |
+| `designs/`, `signoff/` | the sign-off configuration of each level and the specification's locked limits |
+| `doc/` | specification, interface, design review, verification, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Building and checking
+
+The flow needs the machine's EDA tools, the ASAP7 platform under
+`$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
+sign-off: only its SIGNOFF PASS counts. Which tool runs each step is given in
+`tools/README.rst`.
+
+The test command, which CI runs on every landing:
+
+    make check
+
+It runs the testbench through `signoff` at both levels, takes the tile from
+RTL through global placement, proves the placed netlist equal to the RTL,
+runs `signoff --early` at both levels and holds the placed tile to its
+floorplan and scan targets. It ends with a count of passed and failed checks.
+
+Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
+`make tile-gds` for the tile, the `strip-` targets for the top,
+`make depth-sweep` for the FIFO depth sweep, and `make signoff` for the whole
+sign-off of every level. The project's own checks are `tests/fifo_jitter.sh`
+(retiming FIFO under synchronizer jitter), `tests/four_state.sh` (no unknown
+control output after reset), `tests/scan_shift.py` (a shift through every
+chain of a stitched netlist), `tests/check_floorplan.py` (outline, pins,
+layers and chains of the placed tile), and the clock reports
+`make tile-clock-report` and `make strip-clock-report`.
