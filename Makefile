@@ -44,6 +44,8 @@ signoff: tile-gds tile-routed-views strip-gds
 	bash tests/four_state.sh
 	bash tests/depth_sweep.sh
 	python3 tests/scan_shift.py $(BUILD)/hbm_tile/final/hbm_tile.v hbm_tile $(BUILD)/hbm_tile/place/scan_chains.txt
+	python3 tests/vt_share.py $(BUILD)/hbm_tile/final/hbm_tile.v
+	python3 tests/vt_share.py $(BUILD)/hbm_strip/final/hbm_strip.v
 
 # pictures of the README, made from a level's final layout
 PICTURE_WIDTH = 360

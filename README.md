@@ -33,7 +33,7 @@ items are listed in `signoff/pending` and in the table below.
 | tile static IR drop, workload power | 0.5% per rail (3% at 1.25 x peak load, shared) | 0.24% | tile whole sign-off, c67798b |
 | strip static IR drop, workload power | 1.9% per rail | 1.68% | strip whole sign-off, 31124ff |
 | IR drop of each tile instance at 1.25 x peak load | 3% per rail | not yet reported by its own script | open |
-| SLVT share of cells | at most 32% | about 7% in the tile (clock buffers and repair) | tile back end, runs/tile_first_pass.rst; no own script yet |
+| SLVT share of cells | at most 32% | tile 7.87% (2,925 of 37,143), strip 1.42% (513 of 36,127) | `tests/vt_share.py` on the final netlists: tile c67798b, strip 31124ff |
 | clock skew | 80 ps in a tile, 100 ps across the hierarchy | 11.8 ps in the tile; 32.6 ps across the hierarchy | tile sign-off (c67798b); `tests/clock_skew_strip.tcl` on the strip (31124ff) |
 | `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182 ps; 420 ps | `tests/clock_report.tcl` (tile, e341785); `tests/clock_skew_strip.tcl` (strip, 31124ff) |
 | tile sign-off | SIGNOFF PASS | 27 checks passed; record failed on its own stale pending row | tile whole sign-off, c67798b |
@@ -82,5 +82,6 @@ sign-off of every level. The project's own checks are `tests/fifo_jitter.sh`
 (retiming FIFO under synchronizer jitter), `tests/four_state.sh` (no unknown
 control output after reset), `tests/scan_shift.py` (a shift through every
 chain of a stitched netlist), `tests/check_floorplan.py` (outline, pins,
-layers and chains of the placed tile), and the clock reports
+layers and chains of the placed tile), `tests/vt_share.py` (the SLVT share of
+a netlist), and the clock reports
 `make tile-clock-report` and `make strip-clock-report`.
