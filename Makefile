@@ -46,6 +46,7 @@ signoff: tile-gds tile-routed-views strip-gds
 	python3 tests/scan_shift.py $(BUILD)/hbm_tile/final/hbm_tile.v hbm_tile $(BUILD)/hbm_tile/place/scan_chains.txt
 	python3 tests/vt_share.py $(BUILD)/hbm_tile/final/hbm_tile.v
 	python3 tests/vt_share.py $(BUILD)/hbm_strip/final/hbm_strip.v
+	python3 tests/ir_per_tile.py --strip $(BUILD)/signoff/hbm_strip/ir --tile $(BUILD)/signoff/hbm_tile/ir
 
 # pictures of the README, made from a level's final layout
 PICTURE_WIDTH = 360

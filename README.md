@@ -32,7 +32,7 @@ items are listed in `signoff/pending` and in the table below.
 | strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +30.7 ps, hold +11.5 ps | strip whole sign-off, runs/strip_first_pass.rst (31124ff) |
 | tile static IR drop, workload power | 0.5% per rail (3% at 1.25 x peak load, shared) | 0.24% | tile whole sign-off, c67798b |
 | strip static IR drop, workload power | 1.9% per rail | 1.68% | strip whole sign-off, 31124ff |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | not yet reported by its own script | open |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 2.38% (`u_tile1`), worst VSS 2.21% (`u_tile7`) | `tests/ir_per_tile.py` on the strip run (31124ff) and the tile run (c67798b) |
 | SLVT share of cells | at most 32% | tile 7.87% (2,925 of 37,143), strip 1.42% (513 of 36,127) | `tests/vt_share.py` on the final netlists: tile c67798b, strip 31124ff |
 | clock skew | 80 ps in a tile, 100 ps across the hierarchy | 11.8 ps in the tile; 32.6 ps across the hierarchy | tile sign-off (c67798b); `tests/clock_skew_strip.tcl` on the strip (31124ff) |
 | `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182 ps; 420 ps | `tests/clock_report.tcl` (tile, e341785); `tests/clock_skew_strip.tcl` (strip, 31124ff) |
@@ -43,7 +43,11 @@ Each figure names the commit whose files made it, and the run records in
 `runs/` give the report lines behind it. The tile's figures rest on its
 own whole run; the strip is timed with the tile's Liberty views, so its
 slack leaves out paths inside the tiles, and no flat timing across the
-hierarchy has been run yet.
+hierarchy has been run yet. The IR figure of each tile instance adds the
+top's drop at the instance, where the strip's analysis draws the tile's
+current at one point, to the tile's own worst drop from its run, and scales
+the sum by 1.25; it is an estimate until the strip is analysed with each
+tile's own grid.
 
 ## Layout of the repository
 
@@ -79,7 +83,8 @@ Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
 `make tile-gds` for the tile, the `strip-` targets for the top,
 `make depth-sweep` for the FIFO depth sweep, and `make signoff` for the whole
 sign-off of every level. The project's own checks are `tests/fifo_jitter.sh`
-(retiming FIFO under synchronizer jitter), `tests/four_state.sh` (no unknown
+(retiming FIFO under synchronizer jitter), `tests/ir_per_tile.py` (each tile
+instance's drop per rail at 1.25 times the workload's power), `tests/four_state.sh` (no unknown
 control output after reset), `tests/scan_shift.py` (a shift through every
 chain of a stitched netlist), `tests/check_floorplan.py` (outline, pins,
 layers and chains of the placed tile), `tests/vt_share.py` (the SLVT share of
