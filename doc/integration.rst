@@ -32,12 +32,12 @@ IR reports                             worst drop per rail of each tile instance
 Placement and bumps
 -------------------
 
-The strip is about 650 x 136 um at the planned tile size, and routes
+The strip is 740.826 x 156.330 um with the tile as built, and routes
 signals on M1 to M7. Its M8 and
 M9 carry its power straps, with M9 under the bumps, so chip-level wires
 must not cross it. VDD and VSS bumps alternate at a 50 um pitch over it.
 
-The tile pitch of about 80 um does not match the bump pitch, so each tile
+The tile pitch of 91.368 um does not match the bump pitch, so each tile
 sits at a different offset against the bumps, and the worst instance
 governs the drop. The IR reports hold for a bump grid centred on the
 strip. A copy placed at another offset against the chip's bump array, or

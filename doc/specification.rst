@@ -450,10 +450,11 @@ is 1.35 x 0.27 um, a two-input gate about 0.22 x 0.27 um):
 
   core area = 25,000 x 0.17 / 0.54 = 7,870 um\ :sup:`2`
 
-At a width to height ratio of 1:1.7 this is about 68 x 116 um, and a core
-margin of 1.08 um on each side makes the tile about 70 x 118 um. The tile
-is resized from the first synthesis with the measured cell area. It routes
-on M1 to M6.
+At a width to height ratio of 1:1.7 this is about 68 x 116 um. The tile is
+resized from the first synthesis with the measured cell area: half of its
+24,577 cells are scan flops, so its cell area is 5,703 um\ :sup:`2` and the
+core at 54% is 79.218 x 134.730 um. With a core margin of 1.08 um on each
+side the tile is 81.378 x 136.890 um. It routes signals on M2 to M6.
 
 Pc0 fills the west half and pc1 the east half. Each half has 38 lane
 columns, and a column carries the same lane on both edges: PHY lane ``i``
@@ -464,7 +465,11 @@ column stays within two columns of it. Within each half the PHY registers
 lie along the south edge, the retiming FIFOs in the middle and the steering
 and TSV registers along the north edge, so each direction flows straight
 between its two edges. Control and command pins sit next to the centre
-line.
+line. Placement holds only the PHY port registers along the south edge and
+the TSV port registers along the north edge; holding the FIFOs and the
+steering in bands as well overflowed global routing near the north edge,
+so the placer arranges the rest (the read FIFO lies in the southern half
+and the write FIFO in the northern half of each pseudo-channel).
 
 =============  ===============================  ====  =================================
 edge           ports                            pins  placement
@@ -512,9 +517,14 @@ Clocking
 
 ``clk_core`` and ``clk_phy`` each run as a buffered trunk along the south
 band, on M6 with double width and spacing, with one tap at each tile's
-clock pin. The farthest tap is about 580 um from the source (the west end
-and seven tile pitches of about 80 um), and the taps of the nearer tiles
-are delayed to match it.
+clock pin. The farthest tile's clock pin is about 700 um from the source
+(the west end and seven tile pitches of 91.368 um), and the taps of the
+nearer tiles are delayed to match it. As built, the tree builder makes the
+trunks itself, with each tile's clock pin a sink that carries the insertion
+delay of the tile's timing view, SLVT buffers and its upper levels at
+double width and spacing; no hand-placed trunk with one tap per tile has
+been built yet, and the ``clk_cfg`` gates sit with their slices 2 to 52 um
+from their tile's clock pin.
 The ``clk_cfg`` gates sit at the ``clk_core`` taps.
 
 The top's registers, in ``clk_core`` and in ``clk_cfg``, are balanced
