@@ -47,6 +47,17 @@ signoff: tile-gds tile-routed-views strip-gds
 	python3 tests/vt_share.py $(BUILD)/hbm_tile/final/hbm_tile.v
 	python3 tests/vt_share.py $(BUILD)/hbm_strip/final/hbm_strip.v
 	python3 tests/ir_per_tile.py --strip $(BUILD)/signoff/hbm_strip/ir --tile $(BUILD)/signoff/hbm_tile/ir
+	$(MAKE) flat-timing
+
+# flat timing: every tile instance's netlist and parasitics under the strip's
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(BUILD)/flat
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_STRIP=$(abspath $(BUILD)/signoff/hbm_strip) FLAT_TILE=$(abspath $(BUILD)/signoff/hbm_tile) \
+	    sta -no_init -no_splash -threads 4 -exit tests/flat_timing.tcl > $(BUILD)/flat/$$corner.log 2>&1; \
+	  status=$$?; grep -h '^flat\|^FLAT' $(BUILD)/flat/$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 # pictures of the README, made from a level's final layout
 PICTURE_WIDTH = 360

@@ -231,3 +231,30 @@ the later ones, and its GDS holds the earlier tile GDS. The sign-off run read
 views written after the layout was made. The strip must be built again from
 its floorplan against the tile's final views and GDS before the next whole
 run.
+
+Flat timing
+-----------
+
+``tests/flat_timing.tcl`` read the strip's final netlist and parasitics with
+each of the eight tile instances' final netlist and parasitics (from the
+tile's whole run of c67798b), the strip's constraints and the tile's crossing
+bounds, with clocks propagated through both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - slow
+     - +30.7
+     - +39.2
+   * - fast
+     - +251.3
+     - +8.1
+
+Setup equals the strip's own figure, so no path through a tile's edge is
+worse than the strip's timing with the tile views showed. Fast hold is
+8.1 ps, against 6.4 ps inside the tile alone. The script fails when a
+netlist or parasitics file is missing or fewer than eight tile instances
+link.

@@ -36,14 +36,15 @@ items are listed in `signoff/pending` and in the table below.
 | SLVT share of cells | at most 32% | tile 7.87% (2,925 of 37,143), strip 1.42% (513 of 36,127) | `tests/vt_share.py` on the final netlists: tile c67798b, strip 31124ff |
 | clock skew | 80 ps in a tile, 100 ps across the hierarchy | 11.8 ps in the tile; 32.6 ps across the hierarchy | tile sign-off (c67798b); `tests/clock_skew_strip.tcl` on the strip (31124ff) |
 | `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182 ps; 420 ps | `tests/clock_report.tcl` (tile, e341785); `tests/clock_skew_strip.tcl` (strip, 31124ff) |
+| flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +30.7 ps, hold +39.2 ps; FF setup +251.3 ps, hold +8.1 ps | `tests/flat_timing.tcl` on the strip run (31124ff) with the tile run (c67798b) |
 | tile sign-off | SIGNOFF PASS | 27 checks passed; record failed on its own stale pending row | tile whole sign-off, c67798b |
 | strip sign-off | SIGNOFF PASS | FAIL: coverage, gatesim, levels, record open (see `signoff/pending`) | strip whole sign-off, 31124ff |
 
 Each figure names the commit whose files made it, and the run records in
 `runs/` give the report lines behind it. The tile's figures rest on its
 own whole run; the strip is timed with the tile's Liberty views, so its
-slack leaves out paths inside the tiles, and no flat timing across the
-hierarchy has been run yet. The IR figure of each tile instance adds the
+slack leaves out paths inside the tiles; the flat timing row times every
+tile instance's netlist and parasitics under the strip's. The IR figure of each tile instance adds the
 top's drop at the instance, where the strip's analysis draws the tile's
 current at one point, to the tile's own worst drop from its run, and scales
 the sum by 1.25; it is an estimate until the strip is analysed with each
@@ -88,5 +89,6 @@ instance's drop per rail at 1.25 times the workload's power), `tests/four_state.
 control output after reset), `tests/scan_shift.py` (a shift through every
 chain of a stitched netlist), `tests/check_floorplan.py` (outline, pins,
 layers and chains of the placed tile), `tests/vt_share.py` (the SLVT share of
-a netlist), and the clock reports
+a netlist), `tests/flat_timing.tcl` (`make flat-timing`: setup and hold of
+the whole hierarchy at SS and FF), and the clock reports
 `make tile-clock-report` and `make strip-clock-report`.
