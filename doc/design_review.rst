@@ -4,7 +4,6 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding was shown with a failing case, and the plan was changed
 as stated. Test names are runs of the top-level testbench (``+test=NAME``).
-A run marked planned does not exist yet.
 
 Findings
 --------
@@ -56,9 +55,10 @@ Findings
      - ``clk_cfg`` is made by gates at the trunk taps, and each top
        register is balanced to the tile registers' arrival (tap plus the
        tile's insertion from its timing view).
-     - sign-off setup at SS and hold at FF, flat timing across the
-       hierarchy (planned), skew script across the hierarchy, at most
-       100 ps (planned)
+     - sign-off setup at SS and hold at FF; ``tests/flat_timing.tcl``
+       across the hierarchy (SS setup +30.7 ps, FF hold +8.1 ps);
+       ``tests/clock_skew_strip.tcl`` (32.6 ps across the hierarchy
+       against 100 ps)
    * - R4
      - A reset of one domain corrupts the FIFO. With ``rst_core_n`` alone,
        the free-running PHY-side reader reads slots that were never written
@@ -103,8 +103,10 @@ Findings
      - LVT or SLVT clock buffers at both levels. The split is tile 270 ps,
        trunk 295 ps and 30 ps of derate margin, and tile and trunk are
        measured together.
-     - insertion script at both levels, from the routed databases at SS
-       with derates (planned)
+     - ``tests/clock_report.tcl`` in the tile (182 ps from its pin) and
+       ``tests/clock_skew_strip.tcl`` in the strip (420 ps from the top's
+       pin to the tile registers), from the routed databases at SS with
+       derates
    * - R8
      - Read latency was stated as at most 6 cycles. With the pointer
        crossing at its full bound of one period it is 7.
