@@ -38,7 +38,7 @@ items are listed in `signoff/pending` and in the table below.
 | `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182 ps; 420 ps | `tests/clock_report.tcl` (tile, e341785); `tests/clock_skew_strip.tcl` (strip, 31124ff) |
 | flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +30.7 ps, hold +39.2 ps; FF setup +251.3 ps, hold +8.1 ps | `tests/flat_timing.tcl` on the strip run (31124ff) with the tile run (c67798b) |
 | tile sign-off | SIGNOFF PASS | 27 checks passed; record failed on its own stale pending row | tile whole sign-off, c67798b |
-| strip sign-off | SIGNOFF PASS | FAIL: coverage, gatesim, levels, record open (see `signoff/pending`) | strip whole sign-off, 31124ff |
+| strip sign-off | SIGNOFF PASS | FAIL on structure, crossings, coverage, gatesim, levels and record; structure and crossings passed a later `--only` run with the configuration of 31124ff, and coverage one on 6031f34; gatesim, levels and record stay open (see `signoff/pending`) | strip whole sign-off, runs/strip_first_pass.rst |
 
 Each figure names the commit whose files made it, and the run records in
 `runs/` give the report lines behind it. The tile's figures rest on its
