@@ -99,3 +99,13 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 36,127 cells, die 115,812 um2
      - Strip to GDS, first pass
+   * - tile whole sign-off from a clean checkout, with ``--record``
+     - 647b14d
+     - GDS, whole sign-off (PASS)
+     - +115.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,784 um2 cells, die 11,140 um2, 64.0%
+     - Tile sign-off from a clean checkout
