@@ -27,10 +27,10 @@ open items are listed in `signoff/pending` and in the table below.
 |---|---|---|---|
 | throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, sign-off bench check of 9d78aa9 |
 | read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, 9d78aa9 |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,577 at `FIFO_DEPTH` 6 | first synthesis, runs/synthesis.rst |
-| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,164 to 13,340 | first synthesis, runs/synthesis.rst |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,577 at `FIFO_DEPTH` 6 | first synthesis, run record "First synthesis and FIFO depth" |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,164 to 13,340 | first synthesis, run record "First synthesis and FIFO depth" |
 | tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +115.9 ps, hold +6.4 ps | tile whole sign-off from a clean checkout of 647b14d |
-| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +30.7 ps, hold +11.5 ps | strip whole sign-off, runs/strip_first_pass.rst (31124ff) |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +30.7 ps, hold +11.5 ps | strip whole sign-off, run record "Strip to GDS, first pass" (31124ff) |
 | tile static IR drop, workload power | 0.5% per rail (3% at 1.25 x peak load, shared) | 0.24% | tile whole sign-off, 647b14d |
 | strip static IR drop, workload power | 1.9% per rail | 1.68% | strip whole sign-off, 31124ff |
 | IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 2.38% (`u_tile1`), worst VSS 2.21% (`u_tile7`) | `tests/ir_per_tile.py` on the strip run (31124ff) and the tile run (c67798b) |
@@ -38,8 +38,8 @@ open items are listed in `signoff/pending` and in the table below.
 | clock skew | 80 ps in a tile, 100 ps across the hierarchy | 11.8 ps in the tile; 32.6 ps across the hierarchy | tile sign-off (c67798b); `tests/clock_skew_strip.tcl` on the strip (31124ff) |
 | `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182 ps; 420 ps | `tests/clock_report.tcl` (tile, e341785); `tests/clock_skew_strip.tcl` (strip, 31124ff) |
 | flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +30.7 ps, hold +39.2 ps; FF setup +251.3 ps, hold +8.1 ps | `tests/flat_timing.tcl` on the strip run (31124ff) with the tile run (c67798b) |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | tile whole sign-off from a clean checkout of 647b14d, runs/tile_signoff_pass.rst |
-| strip sign-off | SIGNOFF PASS | FAIL on structure, crossings, coverage, gatesim, levels and record; structure and crossings passed a later `--only` run with the configuration of 31124ff, and coverage one on 6031f34; gatesim, levels and record stay open (see `signoff/pending`) | strip whole sign-off, runs/strip_first_pass.rst |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | tile whole sign-off from a clean checkout of 647b14d, run record "Tile sign-off from a clean checkout" |
+| strip sign-off | SIGNOFF PASS | FAIL on structure, crossings, coverage, gatesim, levels and record; structure and crossings passed a later `--only` run with the configuration of 31124ff, and coverage one on 6031f34; gatesim, levels and record stay open (see `signoff/pending`) | strip whole sign-off, run record "Strip to GDS, first pass" |
 
 Each figure names the commit whose files made it, and the run records in
 `runs/` give the report lines behind it. The tile's figures rest on its
@@ -70,7 +70,7 @@ tile's own grid.
 The flow needs the machine's EDA tools, the ASAP7 platform under
 `$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
 sign-off: only its SIGNOFF PASS counts. Which tool runs each step is given in
-`tools/README.rst`.
+the README of `tools/`.
 
 The test command, which CI runs on every landing:
 
