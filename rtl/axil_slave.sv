@@ -178,23 +178,31 @@ module axil_slave (
     end
   end
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk edge with rst high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) checks_armed <= 1'b1;
+  end
+
   bvalid_held: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid
   );
 
   rvalid_held: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid
   );
 
   one_write_outstanding: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     response_valid && response_write |-> !s_axil_bvalid
   );
 
   one_read_outstanding: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     response_valid && !response_write |-> !s_axil_rvalid
   );
 

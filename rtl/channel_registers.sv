@@ -132,8 +132,16 @@ module channel_registers
     endcase
   end
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk_core edge with counter_rst high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (counter_rst === 1'b1) checks_armed <= 1'b1;
+  end
+
   clear_on_one_edge: assert property (
-    @(posedge clk_core) disable iff (counter_rst)
+    @(posedge clk_core) disable iff (counter_rst || !checks_armed)
     (|{clear_parity, clear_wr_slip, clear_rd_slip}) |=> !(|{clear_parity, clear_wr_slip, clear_rd_slip})
   );
 

@@ -135,22 +135,30 @@ module fifo_reader #(
     end
   end
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk edge with reset high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) checks_armed <= 1'b1;
+  end
+
   sync_code : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !$isunknown(write_pointer_sync) |-> $countones(write_pointer_sync[DEPTH-1:1] ^ write_pointer_sync[DEPTH-2:0]) <= 1
   );
 
   // A jump of more than one step happens only when this clock stops while
   // the writer runs, and it must then be reported as a slip.
   sync_step : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     $past(running, 3) && $past(write_pointer_sync, 3) != $past(write_pointer_sync, 4)
     && $past(write_pointer_sync, 3) != step($past(write_pointer_sync, 4))
     |-> slip || $past(slip) || $past(slip, 2)
   );
 
   single_select : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !$isunknown(select) |-> $onehot(select)
   );
 

@@ -35,13 +35,21 @@ module fifo_writer #(
     assign enable[2*i+1] = slot[i] && half;
   end
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk edge with reset high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) checks_armed <= 1'b1;
+  end
+
   pointer_code : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !$isunknown(pointer) |-> $countones(pointer[DEPTH-1:1] ^ pointer[DEPTH-2:0]) <= 1
   );
 
   single_write : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
     !$isunknown(enable) |-> $onehot(enable)
   );
 

@@ -407,6 +407,14 @@ module hbm_strip
   assign cfg_rst_chain[0] = cfg_rst;
   assign core_rst_chain[0] = core_rst;
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk_core edge with cfg_rst high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (cfg_rst === 1'b1) checks_armed <= 1'b1;
+  end
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_slice
     channel_slice #(
       .CHANNEL (channel)
@@ -446,7 +454,7 @@ module hbm_strip
     );
 
     phase_copy_valid: assert property (
-      @(posedge clk_core) disable iff (!rst_cfg_n || cfg_rst)
+      @(posedge clk_core) disable iff (!rst_cfg_n || cfg_rst || !checks_armed)
       !cfg_rst_chain[channel+1] |-> phase_chain[channel+1] == phase
     );
   end

@@ -187,13 +187,21 @@ module pseudo_channel
     .dest_event   (err_rd_slip)
   );
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk_core edge with core_reset high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (core_reset === 1'b1) checks_armed <= 1'b1;
+  end
+
   die_select : assert property (
-    @(posedge clk_core) disable iff (core_reset !== 1'b0)
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !$isunknown({tsv_row_sel, tsv_col_sel}) |-> $onehot0(tsv_row_sel) && $onehot0(tsv_col_sel)
   );
 
   closed_quiet : assert property (
-    @(posedge clk_core) disable iff (core_reset !== 1'b0)
+    @(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !$past(enable) |-> !tsv_wr_valid && tsv_row_sel == '0 && tsv_col_sel == '0
   );
 

@@ -10,6 +10,14 @@ module read_steering
 
   logic [HALF_BITS-1:0] steered;
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk edge with reset high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) checks_armed <= 1'b1;
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [POS_BITS-1:0] first;
     logic [POS_BITS-1:0] second;
@@ -43,7 +51,7 @@ module read_steering
       assign steered[BEATS*i+g] = |(selected & lanes[GROUP_LANES*g+i +: 3]);
 
       single_source : assert property (
-        @(posedge clk) disable iff (reset !== 1'b0)
+        @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         !$isunknown(selected) |-> $onehot0(selected)
       );
     end

@@ -10,6 +10,14 @@ module write_steering
 
   logic [TSV_LANES-1:0] steered;
 
+  // The assertions judge only states reached through a reset: from power-up
+  // until the first clk edge with reset high, the state is arbitrary.
+  // checks_armed drives no logic, and synthesis removes it.
+  logic checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) checks_armed <= 1'b1;
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [POS_BITS-1:0] first;
     logic [POS_BITS-1:0] second;
@@ -54,7 +62,7 @@ module write_steering
       assign steered[GROUP_LANES*g+j] = |(selected & source);
 
       single_source : assert property (
-        @(posedge clk) disable iff (reset !== 1'b0)
+        @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
         !$isunknown(selected) |-> $onehot0(selected)
       );
     end
