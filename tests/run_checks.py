@@ -7,9 +7,9 @@ import time
 SIGNOFF_CORES = "4"
 
 CHECKS = [
-    ("bench_strip", ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench,mutants",
+    ("bench_strip", ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench,coverage,mutants",
                      "-j", SIGNOFF_CORES, "--out", "build/check/bench_strip"]),
-    ("bench_tile", ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench,mutants",
+    ("bench_tile", ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench,coverage,mutants",
                     "-j", SIGNOFF_CORES, "--out", "build/check/bench_tile"]),
     ("fifo_jitter", ["bash", "tests/fifo_jitter.sh"]),
     ("four_state", ["bash", "tests/four_state.sh"]),
