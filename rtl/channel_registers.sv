@@ -132,12 +132,15 @@ module channel_registers
     endcase
   end
 
-  // The assertions judge only states reached through a reset: from power-up
-  // until the first clk_core edge with counter_rst high, the state is arbitrary.
-  // checks_armed drives no logic, and synthesis removes it.
+  // The assertions are armed once counter_rst has been high for four clk_core cycles.
+  // From a random start, the reset synchronizers can pulse counter_rst for a cycle
+  // or two before the pin's reset arrives, which leaves arbitrary state.
+  // These flags drive no logic, and synthesis removes them.
+  logic [3:0] reset_history = '0;
   logic checks_armed = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (counter_rst === 1'b1) checks_armed <= 1'b1;
+    reset_history <= {reset_history[2:0], counter_rst === 1'b1};
+    if (&reset_history) checks_armed <= 1'b1;
   end
 
   clear_on_one_edge: assert property (

@@ -35,12 +35,15 @@ module fifo_writer #(
     assign enable[2*i+1] = slot[i] && half;
   end
 
-  // The assertions judge only states reached through a reset: from power-up
-  // until the first clk edge with reset high, the state is arbitrary.
-  // checks_armed drives no logic, and synthesis removes it.
+  // The assertions are armed once reset has been high for four clk cycles.
+  // From a random start, the reset synchronizers can pulse reset for a cycle
+  // or two before the pin's reset arrives, which leaves arbitrary state.
+  // These flags drive no logic, and synthesis removes them.
+  logic [3:0] reset_history = '0;
   logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (reset === 1'b1) checks_armed <= 1'b1;
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) checks_armed <= 1'b1;
   end
 
   pointer_code : assert property (

@@ -407,12 +407,15 @@ module hbm_strip
   assign cfg_rst_chain[0] = cfg_rst;
   assign core_rst_chain[0] = core_rst;
 
-  // The assertions judge only states reached through a reset: from power-up
-  // until the first clk_core edge with cfg_rst high, the state is arbitrary.
-  // checks_armed drives no logic, and synthesis removes it.
+  // The assertions are armed once cfg_rst has been high for four clk_core cycles.
+  // From a random start, the reset synchronizers can pulse cfg_rst for a cycle
+  // or two before the pin's reset arrives, which leaves arbitrary state.
+  // These flags drive no logic, and synthesis removes them.
+  logic [3:0] reset_history = '0;
   logic checks_armed = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (cfg_rst === 1'b1) checks_armed <= 1'b1;
+    reset_history <= {reset_history[2:0], cfg_rst === 1'b1};
+    if (&reset_history) checks_armed <= 1'b1;
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_slice

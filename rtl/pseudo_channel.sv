@@ -187,12 +187,15 @@ module pseudo_channel
     .dest_event   (err_rd_slip)
   );
 
-  // The assertions judge only states reached through a reset: from power-up
-  // until the first clk_core edge with core_reset high, the state is arbitrary.
-  // checks_armed drives no logic, and synthesis removes it.
+  // The assertions are armed once core_reset has been high for four clk_core cycles.
+  // From a random start, the reset synchronizers can pulse core_reset for a cycle
+  // or two before the pin's reset arrives, which leaves arbitrary state.
+  // These flags drive no logic, and synthesis removes them.
+  logic [3:0] reset_history = '0;
   logic checks_armed = 1'b0;
   always_ff @(posedge clk_core) begin
-    if (core_reset === 1'b1) checks_armed <= 1'b1;
+    reset_history <= {reset_history[2:0], core_reset === 1'b1};
+    if (&reset_history) checks_armed <= 1'b1;
   end
 
   die_select : assert property (
