@@ -157,6 +157,24 @@ act on ``clk_cfg`` edges, so the full stream must read an even number and
 the two alternate streams the same number. A clear that acted on two
 ``clk_core`` edges, or on the edge between, would give an odd number.
 
+Assertions in the RTL
+---------------------
+
+The RTL holds concurrent assertions on the FIFO pointer codes and read
+selects, the steering selects, the die selects of a closed pseudo-channel,
+the copies of ``cfg_phase`` along the register bus, the counter clears and
+the AXI4-Lite handshakes. Any failed assertion fails the run. Each is off
+while its reset is high, and is armed only once that reset has been high for
+four cycles of its clock. Sign-off's gate-level check simulates the tiles as
+RTL from random state, and a tile's reset synchronizer can then pulse its
+reset for a cycle or two before the pin's reset arrives, which leaves the
+FIFO reader with an arbitrary pointer. The arming flags drive no logic, and
+the synthesized netlists are the same with and without them.
+
+With one read select of the FIFO reader forced high, every run of the
+tile's bench check (commit 2a30e44) stopped on ``single_select``, in the
+workload run 27 ns after the start, once the boot reset had ended.
+
 Runs
 ----
 
