@@ -44,10 +44,20 @@ signoff: tile-gds tile-routed-views strip-gds
 	bash tests/four_state.sh
 	bash tests/depth_sweep.sh
 	python3 tests/scan_shift.py $(BUILD)/hbm_tile/final/hbm_tile.v hbm_tile $(BUILD)/hbm_tile/place/scan_chains.txt
+	$(MAKE) strip-scan-shift
 	python3 tests/vt_share.py $(BUILD)/hbm_tile/final/hbm_tile.v
 	python3 tests/vt_share.py $(BUILD)/hbm_strip/final/hbm_strip.v
 	python3 tests/ir_per_tile.py --strip $(BUILD)/signoff/hbm_strip/ir --tile $(BUILD)/signoff/hbm_tile/ir
 	$(MAKE) flat-timing
+
+# scan shift of the strip: chains 0 to 3 through every tile instance's netlist, chains 4 and 5 in the top
+SCAN_JOBS ?= 4
+
+.PHONY: strip-scan-shift
+strip-scan-shift:
+	python3 tests/scan_shift.py $(BUILD)/hbm_strip/final/hbm_strip.v hbm_strip $(BUILD)/hbm_strip/place/scan_chains.txt \
+	  --macro hbm_tile=$(BUILD)/hbm_tile/final/hbm_tile.v,$(BUILD)/hbm_tile/place/scan_chains.txt \
+	  --load --jobs $(SCAN_JOBS) --work $(BUILD)/verify/scan_strip
 
 # flat timing: every tile instance's netlist and parasitics under the strip's
 .PHONY: flat-timing

@@ -333,7 +333,8 @@ missing input. Their work goes into ``build/verify/``.
      - control outputs of ``hbm_strip`` in the four-state simulator, through
        ``make four-state``, with ``tests/four_state_tb.sv``
    * - ``tests/scan_shift.py NETLIST TOP CHAINS``
-     - a shift through every scan chain of a stitched netlist
+     - a shift through every scan chain of a stitched netlist, and with
+       ``--macro`` through every instance of a macro
 
 FIFO testbench
 ~~~~~~~~~~~~~~
@@ -369,26 +370,112 @@ clock gate is the kit's cell model, read from the platform at run time.
 Scan shift
 ~~~~~~~~~~
 
-The script builds an Icarus testbench around the netlist with the kit's
-cell models. Low and super-low threshold cells take the model of the
-regular cell under their own name, and cells without pins (taps, fill)
-become empty modules. Each flop output is given 10 ps of delay, because
-in the zero-delay clock tree a flop further down the tree could otherwise
-take its neighbour's new value. With ``scan_en`` high it shifts a random
-pattern into every chain at once and checks that each ``scan_out`` shows
-it after exactly the chain's length, and after the last shift that every
-flop of the chain list holds its own bit, so a reordered chain fails as
-well as a broken one. A scan flop has only ``QN``, so the expected value of
-each flop counts one inversion per flop and per inverter on the scan path.
-The chain list is the one that stitching writes beside the netlist
-(``scan_chains.txt``). For the tile::
+The script builds a testbench around the netlist with the kit's cell
+models. Low and super-low threshold cells take the model of the regular
+cell under their own name, and cells without pins (taps, fill) become
+empty modules. Each flop output is given 10 ps of delay, because in the
+zero-delay clock tree a flop further down the tree could otherwise take
+its neighbour's new value. Only the cells that the chains depend on are
+simulated. These are the fan-in of every listed flop's ``SI``, ``SE`` and
+``CLK`` and of each ``scan_out``, which holds the buffers and inverters of
+the scan paths, the clock tree and the clock gates. A flop's ``D`` and a
+clock gate's ``ENA`` are left floating. The models ignore them while
+``SE`` is high, and a flop whose ``SE`` is low or unknown takes an unknown
+bit and fails the check.
+
+With ``scan_en`` high it shifts a random pattern into every chain at once
+and checks that each ``scan_out`` shows it after exactly the chain's
+length, and after the last shift that every flop of the chain list holds
+its own bit, so a reordered chain fails as well as a broken one. A scan
+flop has only ``QN``, so the expected value of each flop counts one
+inversion per flop and per inverter on the scan path. The chain list is
+the one that stitching writes beside the netlist (``scan_chains.txt``).
+For the tile::
 
     python3 tests/scan_shift.py build/hbm_tile/place/hbm_tile.v hbm_tile \
         build/hbm_tile/place/scan_chains.txt --work build/verify/scan_tile_place
 
-The strip's list holds only its own chains 4 and 5. With
-``--blackbox build/hbm_tile/final/hbm_tile.v`` the tiles become empty
-modules, and chains 0 to 3, which pass through them, go unchecked.
+The strip's list holds only its own chains 4 and 5. Chains 0 to 3 run from
+the strip's ``scan_in`` through the chain of the same index in ``u_tile0``
+to ``u_tile7``, then through one plain return flop each
+(``scan_return_core`` for chains 0 and 1, ``scan_return_phy`` for 2 and 3)
+to ``scan_out``. With ``--macro hbm_tile=NETLIST,CHAINS`` the tile's
+netlist is simulated in every instance, and each tile chain that the
+strip's list does not hold is followed through the instances in the order
+of their names. The link into each instance is walked back through the
+strip's buffers, inverters and flops, and the check fails if it does not
+start at the previous instance's ``scan_out`` of the same chain, or at the
+strip's ``scan_in`` for ``u_tile0``. The flops and inverters of the links
+count in the chain, so chains 0 and 1 are 8 x 3,441 + 1 = 27,529 flops
+long, and chains 2 and 3 are 8 x 2,760 + 1 = 22,081.
+
+A serial shift through 27,529 flops takes 27,785 cycles, and the serial
+run of the strip took 93 minutes with four simulations at once (table
+below). The strip's target therefore uses ``--load``, in which every listed flop takes a
+random bit at the first rising edge through its forced scan input (``D``
+for a return flop). The forces are released before the next edge, and the
+chains then shift a random pattern for 256 cycles. Each ``scan_out`` must
+show the loaded bits of its last 256 flops in order, and every flop must
+end with the bit loaded 256 places up its chain, or with a pattern bit in
+the first 256 places. Every scan connection carries 256 bits, and a flop
+fed from the wrong place leaves about half of the 256 flops behind it
+wrong. ``--jobs 4`` simulates four groups of chains of about equal length
+at once, each with the cones of its own flops only. The strip is checked
+with::
+
+    make strip-scan-shift
+
+which runs the script on ``build/hbm_strip/final/hbm_strip.v`` with
+``--macro hbm_tile=build/hbm_tile/final/hbm_tile.v,build/hbm_tile/place/scan_chains.txt``
+and works in ``build/verify/scan_strip``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 12 20 8 8
+
+   * - run
+     - flops per chain
+     - cycles
+     - cells simulated
+     - time
+     - result
+   * - tile, serial, final netlist of the tile run (c67798b)
+     - 3,441 (chains 0 and 1), 2,760 (2 and 3)
+     - 3,697
+     - 20,294 of 38,892
+     - 377 s
+     - pass
+   * - ``make strip-scan-shift``, final netlists of the strip run (31124ff)
+       and the tile run (c67798b)
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 1 load, 256 shifts
+     - strip 134 to 2,948 of 38,213, tile 5,128 to 5,443 of 38,892, per
+       group
+     - 137 s
+     - pass
+   * - strip, serial, ``--jobs 4``, same netlists
+     - as above
+     - 27,785
+     - as above
+     - 5,554 s
+     - pass
+   * - tile, serial, final netlist of the signed-off build of 29a8002
+     - 3,441 (chains 0 and 1), 2,760 (2 and 3)
+     - 3,697
+     - 20,294 of 38,892
+     - 311 s
+     - pass
+   * - ``make strip-scan-shift``, final netlists of the signed-off build
+       of 29a8002
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 1 load, 256 shifts
+     - per group, as above
+     - 106 s
+     - pass
+
+Before the cut to the cones the script simulated every cell, and the
+serial run on the same tile netlist took 720 s
+(``build/verify/scan_tile_final.out``).
 
 Deliberate faults
 ~~~~~~~~~~~~~~~~~
@@ -415,4 +502,17 @@ to copies in ``build/verify/``, never to ``rtl/`` or to a build result.
        swapped in a copy of the netlist
      - ``tests/scan_shift.py`` on the copy
      - chain 1 shows the pattern early, and its flops hold the wrong bits
+   * - ``tests/faults/swap_tile_links.py``: chain 1 passes ``u_tile3``
+       before ``u_tile2`` in a copy of the strip's netlist
+     - ``tests/scan_shift.py --load`` on the copy, as in
+       ``make strip-scan-shift``
+     - the three links into ``u_tile2`` to ``u_tile4`` start at the wrong
+       tile, ``scan_out[1]`` is right, and 384 of 27,529 flops of chain 1
+       hold the wrong bit
+   * - ``tests/faults/swap_scan_inputs.py`` on a copy of the tile's final
+       netlist
+     - ``tests/scan_shift.py --load`` on the strip with the copy as the
+       tile
+     - ``scan_out[1]`` is right, and 1,400 of 27,529 flops of chain 1 hold
+       the wrong bit
 
