@@ -109,3 +109,23 @@ lines, the cause and the fix.
      - 0
      - 6,784 um2 cells, die 11,140 um2, 64.0%
      - Tile sign-off from a clean checkout
+   * - tile whole sign-off from a clean checkout, RTL freeze
+     - 29a8002
+     - GDS, whole sign-off (PASS)
+     - +115.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 6,784 um2 cells, die 11,139.83 um2, 64.0%
+     - Both levels signed off from a clean checkout
+   * - strip whole sign-off from a clean checkout, RTL freeze
+     - 29a8002
+     - GDS, whole sign-off (PASS)
+     - +91.1
+     - 0
+     - +7.8
+     - 0
+     - 0 (240 of 1,200 windows)
+     - 29,931 cells, die 115,813.33 um2
+     - Both levels signed off from a clean checkout
