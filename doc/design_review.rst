@@ -56,9 +56,10 @@ Findings
        register is balanced to the tile registers' arrival (tap plus the
        tile's insertion from its timing view).
      - sign-off setup at SS and hold at FF; ``tests/flat_timing.tcl``
-       across the hierarchy (SS setup +30.7 ps, FF hold +8.1 ps);
-       ``tests/clock_skew_strip.tcl`` (32.6 ps across the hierarchy
-       against 100 ps)
+       across the hierarchy (SS setup +91.1 ps, FF hold +6.7 ps);
+       ``tests/clock_skew_strip.tcl`` (35.5 ps for ``clk_core`` and
+       36.5 ps for ``clk_phy`` across the hierarchy against 100 ps), all
+       on the signed-off build of 29a8002
    * - R4
      - A reset of one domain corrupts the FIFO. With ``rst_core_n`` alone,
        the free-running PHY-side reader reads slots that were never written
@@ -103,10 +104,11 @@ Findings
      - LVT or SLVT clock buffers at both levels. The split is tile 270 ps,
        trunk 295 ps and 30 ps of derate margin, and tile and trunk are
        measured together.
-     - ``tests/clock_report.tcl`` in the tile (182 ps from its pin) and
-       ``tests/clock_skew_strip.tcl`` in the strip (420 ps from the top's
-       pin to the tile registers), from the routed databases at SS with
-       derates
+     - ``tests/clock_report.tcl`` in the tile (182.1 ps from its pin) and
+       ``tests/clock_skew_strip.tcl`` in the strip (411.6 ps for
+       ``clk_core`` and 443.8 ps for ``clk_phy`` from the top's pins to the
+       tile registers), from the routed databases of the signed-off build
+       of 29a8002 at SS with derates
    * - R8
      - Read latency was stated as at most 6 cycles. With the pointer
        crossing at its full bound of one period it is 7.
