@@ -54,7 +54,10 @@ planned as 295 ps of trunk, 270 ps inside the tile and 30 ps of derate
 margin. The strip's port delays (376 ps on the ``phy_`` ports) count from
 the clock's arrival at its registers, so the PHY's clock paths to its
 registers on these ports must be matched to the strip's measured
-insertion. The timing views carry that insertion.
+insertion. The timing views carry that insertion. In the signed-off
+build of 29a8002 it is 411.6 ps for ``clk_core`` and 443.8 ps for
+``clk_phy`` at SS with derates, and 285.7 and 309.1 ps at FF, measured to
+the tile registers.
 
 Configuration access
 --------------------
