@@ -78,3 +78,7 @@ max = 200
 [[goal]]
 figure = "bench_max_read_latency_cycles"  # TSV capture flop to registered PHY-side output
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                   # eight tiles in one row with channels of at most 10 um, fixed at RTL freeze
+max = 115814

@@ -38,3 +38,7 @@ max = 200
 [[goal]]
 figure = "bench_max_read_latency_cycles"  # TSV capture flop to registered PHY-side output
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                   # outline at 54% utilization, 1:1.7, fixed at RTL freeze
+max = 11140
