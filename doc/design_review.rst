@@ -173,7 +173,10 @@ the design as stated.
      - Each synchronized reset is stretched to at least eight cycles in
        both clocks, and the pin must stay low for at least four
        ``clk_core`` cycles.
-     - ``reset_core`` and ``reset_phy`` with a pulse of the minimum length
+     - ``reset_core`` and ``reset_phy`` with a pulse of the minimum length.
+       After each release ``phy_ready`` must not rise before its earliest
+       edge, and no TSV read captured at the first 12 ``clk_core`` edges
+       may reach the PHY (Interface, section Resets).
 
 Noted without a change
 ----------------------

@@ -497,6 +497,53 @@ After a reset, ``phy_ready`` rises once both FIFOs of both pseudo-channels
 run and ``MODE.ENABLE`` is set. Read halves that reach the PHY side before
 the first half marked first are discarded, so no torn burst is delivered.
 
+The rise of ``phy_ready`` is counted in ``clk_phy`` rising edges, edge 1
+being the first one after the reference below. The channel is enabled and
+its maps are loaded. ``rst_cfg_n`` does not reset the tiles, and the channel
+stays closed after it until software sets ``MODE.ENABLE`` again, so that
+case counts from the write. ``C`` is the channel number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - counted from
+     - earliest edge
+     - latest edge
+   * - ``rst_core_n``
+     - the pin's release
+     - 20
+     - 23
+   * - ``rst_phy_n``
+     - the pin's release
+     - 20
+     - 23
+   * - ``rst_cfg_n``
+     - the ``clk_core`` edge that takes the address and data of the
+       ``MODE`` write that sets ``ENABLE``
+     - 8 + 2C
+     - 9 + 2C
+
+After either pin rises, the write FIFO's reader is the last to start. The
+PHY-side reset ends after edge 12 (two synchronizer stages, eight stretch
+cycles, the stretch register and the register that merges both pins), and
+the writer's pointer first steps at edge 14. The step crosses into
+``clk_core`` through two flops and starts the reader, the core side
+registers its ready and passes it back through two flops, and ``phy_ready``
+is registered at edge 20. The read FIFO's reader runs from edge 16 or 17,
+depending on the phase. A ``MODE`` write reaches slice ``C`` ``2 + C``
+``clk_cfg`` edges after the edge that takes it, and the tile registers the
+enable once and synchronizes it into ``clk_phy`` through two flops. In
+zero-delay simulation the rise comes exactly at the earliest edge at every
+``clk_phy`` phase of the runs ``reset_core``, ``reset_phy``, ``reset_cfg``,
+``phase`` and ``slip``. Each crossing on the path can resolve one cycle late
+in silicon, three crossings after a pin and one after a write, which gives
+the latest edges.
+
+The core side of every tile stays in reset for the first 12 ``clk_core``
+edges after either pin rises, so TSV read halves presented at those edges
+are never captured and never reach the PHY.
+
 FIFO slips
 ----------
 

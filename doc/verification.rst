@@ -305,13 +305,23 @@ A map written while its channel is enabled is not tested, because software
 clears ``MODE.ENABLE`` first. Counter saturation at ``0xFFFF`` needs 65,535
 events and is not run. Scan chains are checked by their own simulation.
 The exact cycle at which a reset or a close takes effect is checked only
-against the bounds above.
+against the bounds above. The rise of ``phy_ready`` after a reset pin or a
+``MODE`` write is checked against the earliest and latest edges of
+Interface, section Resets.
 
 The eight-cycle reset stretch in each clock is margin for a slow pointer
-crossing, which a zero-delay simulation does not have. A reader released
-early waits for the next slot, and ready waits for the other clock, so a
-shorter stretch in one clock shows at no port even with the 4-cycle pulse.
-It rests on the Specification, section Resets, and on review.
+crossing, which a zero-delay simulation does not have. Its length is still
+seen at the ports after every release of ``rst_core_n`` or ``rst_phy_n``.
+A shorter stretch in ``clk_phy`` starts the write FIFO early and raises
+``phy_ready`` before edge 20. A shorter stretch in ``clk_core`` leaves
+``phy_ready`` at edge 20, because the write FIFO waits for the PHY side,
+but it lets a TSV read captured in the first 12 ``clk_core`` edges reach the
+PHY, which the scoreboard rejects. In the tile's mutant check
+(``signoff run signoff/hbm_tile.toml --only lock,design,bench,mutants``)
+the three stretch mutants 8, 94 and 104 are caught, 94 by ``reset_core``
+and the other two by the ``rst_phy_n`` releases of ``phase``, and 30 of 30
+mutants and 20 of 20 control mutants are caught, with every run passing
+without a mutant.
 
 Checks outside the testbench
 ----------------------------

@@ -30,6 +30,7 @@ module axil_master (
   bit abort = 0;
   bit write_open = 0;
   bit read_open = 0;
+  event write_taken;
   random_source rng;
 
   logic held_bvalid;
@@ -108,6 +109,7 @@ module axil_master (
     bit b_done;
     bit ar_done;
     bit r_done;
+    bit taken;
     int step;
     int b_wait;
     int r_wait;
@@ -129,6 +131,7 @@ module axil_master (
     result.b_seen = -1;
     result.r_seen = -1;
     result.dropped = 0;
+    taken = 0;
     step = 0;
     b_wait = 0;
     r_wait = 0;
@@ -200,6 +203,10 @@ module axil_master (
       end
       if (s_axil_wvalid && s_axil_wready === 1'b1)
         w_done = 1;
+      if (request.do_write && aw_done && w_done && !taken) begin
+        taken = 1;
+        -> write_taken;
+      end
       if (s_axil_arvalid && s_axil_arready === 1'b1) begin
         ar_done = 1;
         result.ar_edge = cfg_edges;

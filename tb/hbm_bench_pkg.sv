@@ -381,6 +381,8 @@ package hbm_bench_pkg;
     bit delta_valid;
     bit expecting_b;
     bit cut_allowed;
+    realtime dropped_from;
+    realtime dropped_until;
     half_t half_a;
     realtime time_a;
     longint last_column_cycle;
@@ -400,6 +402,8 @@ package hbm_bench_pkg;
       delta_valid = 0;
       expecting_b = 0;
       cut_allowed = 0;
+      dropped_from = -1;
+      dropped_until = -1;
       last_column_cycle = -100;
       last_write_cycle = -100;
       next_is_read = 0;
@@ -550,6 +554,9 @@ package hbm_bench_pkg;
         burst = in_flight[position];
         for (int index = 0; index <= position; index++)
           void'(in_flight.pop_front());
+        if (burst.capture_time > dropped_from && burst.capture_time <= dropped_until)
+          fail($sformatf("%s read burst captured at %t reached the PHY, though captures from %t to %t fall in the reset stretch",
+                         name(), burst.capture_time, dropped_from, dropped_until));
         cycles = (time_a - burst.capture_time) / period;
         latency = int'($ceil(cycles - 0.001));
         if (cycles <= 0.0 && !lenient)

@@ -388,6 +388,8 @@ module hbm_strip_tb;
   longint core_edges = 0;
   longint phy_edges = 0;
   realtime last_phy_edge = 0;
+  realtime core_rise = -1;
+  realtime phy_rise = -1;
 
   // checks switched by the test sequence
   bit control_checks = 0;
@@ -588,6 +590,22 @@ module hbm_strip_tb;
 
   // clocks
 
+  always @(posedge clk_core)
+    core_rise = $realtime;
+
+  always @(posedge clk_phy)
+    phy_rise = $realtime;
+
+  function automatic bit near(realtime a, realtime b);
+    return a - b < ps(1) / 2.0 && b - a < ps(1) / 2.0;
+  endfunction
+
+  // a clock edge in this time step, whether its process has run yet or not
+  function automatic bit on_clock_edge();
+    return near($realtime, core_rise) || near($realtime, core_rise + period) || near($realtime, phy_rise) ||
+           near($realtime, phy_rise + period);
+  endfunction
+
   task automatic run_core_clock();
     clk_core = 0;
     forever begin
@@ -647,6 +665,41 @@ module hbm_strip_tb;
       @(posedge clk_phy);
       waited++;
     end
+  endtask
+
+  // phy_ready rise
+
+  // Edge 1 is the first clk_phy edge after the call, and channel C is due
+  // step * C edges later than channel 0.
+  task automatic watch_ready_rise(bit [CHANNELS-1:0] channels, int earliest, int latest, int step, string reference);
+    bit [CHANNELS-1:0] waiting;
+    string edges;
+    waiting = channels;
+    edges = "";
+    for (int count = 1; waiting != '0; count++) begin
+      @(posedge clk_phy);
+      #(drive_delay);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (waiting[channel]) begin
+          int first;
+          int last;
+          first = earliest + step * channel;
+          last = latest + step * channel;
+          if (phy_ready[channel] === 1'b1) begin
+            waiting[channel] = 0;
+            edges = {edges, $sformatf(" ch%0d:%0d", channel, count)};
+            if (count < first)
+              fail($sformatf("ch%0d phy_ready rose at clk_phy edge %0d after %s, edge %0d at the earliest", channel,
+                             count, reference, first));
+          end else if (count >= last) begin
+            waiting[channel] = 0;
+            edges = {edges, $sformatf(" ch%0d:late", channel)};
+            fail($sformatf("ch%0d phy_ready still low at clk_phy edge %0d after %s, edge %0d at the latest", channel,
+                           count, reference, last));
+          end
+        end
+    end
+    $display("phy_ready rose after %s at clk_phy edge%s", reference, edges);
   endtask
 
   // register access
@@ -823,6 +876,15 @@ module hbm_strip_tb;
         tsv_quiet[channel] = 0;
         read_quiet[channel] = 0;
         ready_low[channel] = 0;
+        if (phy_ready[channel] !== 1'b1)
+          fork
+            automatic bit [CHANNELS-1:0] opening = 8'(1 << channel);
+            begin
+              @(u_axil.write_taken);
+              watch_ready_rise(opening, READY_AFTER_MODE, READY_AFTER_MODE_LATEST, 2,
+                               "the clk_core edge that took the MODE write");
+            end
+          join_none
         axi_write(register_address(channel, OFFSET_MODE), registers.mode[channel] | 32'h1);
       end
     wait_ready(channels, 80);
@@ -861,6 +923,16 @@ module hbm_strip_tb;
 
   // resets
 
+  // phy_ready rise in clk_phy edges, from a pin's release or from the edge
+  // that takes a MODE write setting ENABLE (channel 0, two more per channel)
+  localparam int READY_AFTER_PIN = 20;
+  localparam int READY_AFTER_PIN_LATEST = 23;
+  localparam int READY_AFTER_MODE = 8;
+  localparam int READY_AFTER_MODE_LATEST = 9;
+
+  // TSV reads captured at this many clk_core edges after a pin's release never reach the PHY
+  localparam int CAPTURES_DROPPED = 12;
+
   // The pin stays low for hold cycles, at least the four that the Interface
   // document asks for. The configuration reset reaches the channel
   // registers one after another along the register bus, so its bounds are
@@ -898,6 +970,10 @@ module hbm_strip_tb;
     fork
       begin
         #(hold * period + ps(10 + test_rng.below(period_ps / 2)));
+        // A release in the time step of a clock edge would leave the edge
+        // counts below to the simulator's event order, so it moves by 3 ps.
+        if (on_clock_edge())
+          #(ps(3));
         case (which)
           "core": rst_core_n = 1;
           "phy": rst_phy_n = 1;
@@ -908,6 +984,19 @@ module hbm_strip_tb;
           end
         endcase
         released = 1;
+        if (which != "cfg") begin
+          bit [CHANNELS-1:0] enabled;
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            enabled[channel] = registers.mode[channel][0];
+            for (int pc = 0; pc < PCS; pc++) begin
+              drivers[channel].lanes[pc].dropped_from = $realtime;
+              drivers[channel].lanes[pc].dropped_until = $realtime + CAPTURES_DROPPED * period;
+            end
+          end
+          fork
+            watch_ready_rise(enabled, READY_AFTER_PIN, READY_AFTER_PIN_LATEST, 0, $sformatf("rst_%s_n rose", which));
+          join_none
+        end
       end
       begin
         wait_core(4);
