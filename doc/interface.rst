@@ -369,6 +369,34 @@ The 192 map bits of a channel are one vector. Position ``n`` occupies bits
 where ``dir`` is 0 for write and 1 for read, and ``slot`` is 0 or 1. Bits
 ``32k + 31`` to ``32k`` of the vector are register ``MAPk``.
 
+Failed TSV lanes
+----------------
+
+A write TSV lane that the tile's map marks failed is driven low in every
+``clk_core`` cycle, with ``MODE.ENABLE`` low or high and in reset, because
+the tile clears all three of its source selects. ``MODE.ENABLE`` gates
+``tsv_pcN_wr_valid``, the die selects and the command fields but not the
+write lanes, so every other write lane carries the write FIFO's output in
+every cycle, valid or not. A failed read TSV lane is captured but taken by
+no data lane.
+
+A mark takes effect on the third ``clk_core`` edge after ``MAPk`` changes,
+because the tile registers the map, then the lane selects, then the lane.
+Up to then the lane carries its data lane under the old map, and that data
+follows ``phy_pcN_wr_data`` whether or not ``phy_ready`` is high. A closed
+channel can therefore toggle a failed TSV, which is a known limitation of
+the tile:
+
+- for two ``clk_core`` cycles after a map write that marks the lane,
+- while the map does not mark the lane, for example after ``rst_cfg_n``
+  has returned every ``MAPk`` to all ones, until software writes the maps
+  again,
+- while ``scan_en`` is high, because the lane registers are in the scan
+  chains.
+
+In the first two cases the failed TSV is quiet only if the PHY holds
+``phy_pcN_wr_data`` steady while ``phy_ready`` is low.
+
 Registers
 ---------
 
@@ -553,12 +581,40 @@ when the distance differs from the latched value in two consecutive reader
 cycles, and then latches the new distance. One cycle of synchronizer
 jitter is never reported. A slip of two slots or more reports at least
 one event, and one event for each slot of change, so a clock that stops for
-four cycles counts one or two events. A slip of one slot is not reported
-when the pointer crossing lies within one cycle of a synchronizer edge and
-the synchronizer's timing moves by one cycle at the same moment, because
-the distance then differs only in every second cycle. Parity events are
-not gated by ``MODE.ENABLE``, but words are taken only while
-``phy_ready`` is high, so a closed channel raises no new parity event.
+four cycles counts one or two events. Parity events are not gated by
+``MODE.ENABLE``, but words are taken only while ``phy_ready`` is high, so
+a closed channel raises no new parity event.
+
+A slip of one slot is not reported when the pointer crossing lies inside
+the resolution window of the synchronizer's first stage and the resolution
+moves by one cycle against the slip at the same moment. The synchronized
+pointer then moves by one cycle where the writer moved by two, and the
+distance differs from the latched value in every second cycle only. No
+detector that watches the synchronized pointer can tell this slip from
+jitter. The latched distance comes from a crossing that may itself have
+resolved one cycle late, so a distance that is one cycle off is either a
+slip whose crossing now resolves early or an unchanged distance whose
+crossing now resolves late. The reader sees the same pointer in every cycle
+in both cases, and both deliver every half in order without a gap, so the
+data do not tell them apart either. Only the latency differs, by one slot,
+and the reader has no view of it. Telling the two apart takes a second
+copy of the write pointer that crosses half a cycle after the first. That
+copy was tried on a copy of the RTL with the jitter check below, where it
+reported the slip and no jitter, but it costs about 145 cells a FIFO (580 a
+tile), a bank of falling-edge registers in the scan chains and a half-cycle
+path, so it is not in the frozen RTL and the case stays a known miss.
+
+The FIFO jitter check (``tests/fifo_jitter.sh``) lists this case as a known
+miss at each depth. With the read clock 75 ps after the write clock, the
+first stage takes the old value of every pointer bit until the write clock
+stops for two cycles and the new value from then on. The reader starts on
+the late resolution, and from the fifth read cycle after the stop the
+distance differs in every second cycle, with no slip reported while the
+latency falls from 4 to 2 cycles. Its twin releases the writer one cycle
+later, never stops it and moves the resolution from the new value to the
+old one. It keeps a latency of 3 cycles, and the reader's trace of both runs
+(reset, synchronized and expected pointer, running, slip and valid) is
+equal in each of 800 cycles.
 
 Throughput and latency
 ----------------------

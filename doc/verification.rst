@@ -366,6 +366,16 @@ Verilator at depths 3, 4 and 6 and runs phases of 0, 1, 40, 75, 110, 149,
 cycles in which the synchronized pointer differed from the expected one,
 which the slip rule must let pass.
 
+At each depth the script also runs the one-slot slip of Interface, section
+FIFO slips, at a phase of 75 ps as ``+case=slot_slip``, and its twin
+without a slip as ``+case=slot_jitter``. Both force the resolution of the
+synchronizer model's first stage. The twin must pass. While ``slot_slip``
+is listed in ``KNOWN_MISSES`` (the default), the reader traces of the two
+runs must be equal and the slip run must fail on the unreported slip alone.
+It is then printed as a known miss and does not fail the check, but a
+listed run that passes does. With ``KNOWN_MISSES`` empty the slip run must
+pass.
+
 Four-state check
 ~~~~~~~~~~~~~~~~
 

@@ -6,6 +6,8 @@ module fifo_tb;
 
   int phase;
   int errors = 0;
+  string test_case;
+  int trace = 0;
 
   // clocks
   // The read clock rises phase ps after the write clock. A stop holds a clock
@@ -172,6 +174,18 @@ module fifo_tb;
     end
   end
 
+  // trace of what the reader sees
+  localparam int TRACE_CYCLES = 800;
+  int read_cycles = 0;
+
+  always @(posedge read_clk) begin
+    read_cycles++;
+    if (trace != 0 && read_cycles <= TRACE_CYCLES) begin
+      $fdisplay(trace, "%0d %b %b %b %b %b %b %b", read_cycles, read_reset, dut.u_reader.write_pointer_sync,
+                dut.u_reader.expected_pointer, dut.u_reader.mismatch, running, slip, read_flags[0]);
+    end
+  end
+
   task automatic reset_both(int write_cycles, int read_cycles);
     write_reset = 1;
     read_reset = 1;
@@ -222,6 +236,51 @@ module fifo_tb;
     end
   endtask
 
+  // The write clock stops for one slot while the pointer crossing sits inside
+  // the synchronizer window. The first stage takes the old value before the
+  // stop and the new one after it, so the synchronized pointer moves by one
+  // cycle where the writer moved by two. The twin has no stop, releases the
+  // writer one cycle later and moves the resolution the other way, and the
+  // reader sees the same pointer in every cycle.
+  task automatic one_slot(bit stop_writer, int write_delay, int read_delay);
+    int slips_before;
+    int latency_before;
+
+    sync_jitter_pkg::resolution = stop_writer ? sync_jitter_pkg::OLD_VALUE : sync_jitter_pkg::NEW_VALUE;
+    reset_both(write_delay + (stop_writer ? 0 : 1), read_delay);
+    repeat (300) @(posedge read_clk);
+    if (slips != 0 || latency_low != latency_high) begin
+      $display("ERROR %0d slips, latency %0d..%0d before the stop", slips, latency_low, latency_high);
+      errors++;
+    end
+    latency_before = latency_low;
+    slips_before = slips;
+
+    @(negedge write_clk);
+    $display("- resolution moves at read cycle %0d", read_cycles);
+    write_stop = stop_writer;
+    sync_jitter_pkg::resolution = stop_writer ? sync_jitter_pkg::NEW_VALUE : sync_jitter_pkg::OLD_VALUE;
+    repeat (2) #(PERIOD);
+    write_stop = 0;
+    repeat (20) @(posedge read_clk);
+    latency_low = 1000;
+    latency_high = 0;
+    repeat (500) @(posedge read_clk);
+
+    if (stop_writer && slips == slips_before) begin
+      $display("ERROR one-slot write clock stop not reported, latency %0d then %0d cycles",
+               latency_before, latency_low);
+      errors++;
+    end
+    if (!stop_writer && slips != slips_before) begin
+      $display("ERROR slip without a stop");
+      errors++;
+    end
+    $display("depth %0d phase %0d %s: latency %0d then %0d..%0d cycles, %0d single-cycle differences, %0d slips, errors %0d",
+             DEPTH, phase, test_case, latency_before, latency_low, latency_high, jitter_cycles,
+             slips - slips_before, errors);
+  endtask
+
   initial begin
     int write_delay;
     int read_delay;
@@ -234,6 +293,20 @@ module fifo_tb;
 
     write_delay = 1 + phase % 2;
     read_delay = 1 + (phase / 7) % 2;
+
+    if (!$value$plusargs("case=%s", test_case)) test_case = "sweep";
+    if ($test$plusargs("trace")) trace = $fopen("trace.txt", "w");
+    if (test_case == "slot_slip" || test_case == "slot_jitter") begin
+      one_slot(test_case == "slot_slip", write_delay, read_delay);
+      if (trace != 0) $fclose(trace);
+      if (errors == 0) $display("FIFO TEST PASS");
+      else $display("FIFO TEST FAIL");
+      $finish;
+    end else if (test_case != "sweep") begin
+      $display("ERROR unknown case %s", test_case);
+      $display("FIFO TEST FAIL");
+      $finish;
+    end
 
     // normal run
     reset_both(write_delay, read_delay);
