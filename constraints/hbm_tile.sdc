@@ -37,13 +37,13 @@ if {!([info exists ::sdc_views] && $::sdc_views)} {
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 
-proc port_budget {clock delay patterns} {
+proc port_budget {clock delay patterns {least 0}} {
   set reference [at_mean_arrival $clock]
   set inputs [get_ports $patterns -filter "direction == input"]
   set outputs [get_ports $patterns -filter "direction == output"]
   if {[llength $inputs]} {
     set_input_delay {*}$reference -max $delay $inputs
-    set_input_delay {*}$reference -min 0 $inputs
+    set_input_delay {*}$reference -min $least $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$reference -max $delay $outputs
@@ -63,8 +63,12 @@ if {$shift_mode} {
   set other_budget [expr {0.5 * $period}]
 }
 
-port_budget clk_phy $phy_budget phy_*
-port_budget clk_core $tsv_budget tsv_*
+# Inputs from the strip's ports may arrive up to 15 ps before the mean arrival, because the
+# strip's trunk to the tile pin is derated early and late without common path. The tile takes
+# that hold delay next to its port registers, where the strip's south band has no room for it.
+set top_least -15
+port_budget clk_phy $phy_budget phy_* $top_least
+port_budget clk_core $tsv_budget tsv_* $top_least
 port_budget clk_core $cfg_budget cfg_*
 port_budget clk_core $other_budget {scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
 port_budget clk_phy $other_budget {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}

@@ -515,17 +515,29 @@ on M1 to M7, and M8 and M9 carry power only.
 Clocking
 --------
 
-``clk_core`` and ``clk_phy`` each run as a buffered trunk along the south
-band, on M6 with double width and spacing, with one tap at each tile's
-clock pin. The farthest tile's clock pin is about 700 um from the source
-(the west end and seven tile pitches of 91.368 um), and the taps of the
-nearer tiles are delayed to match it. As built, the tree builder makes the
-trunks itself, with each tile's clock pin a sink that carries the insertion
-delay of the tile's timing view, SLVT buffers and its upper levels at
-double width and spacing; no hand-placed trunk with one tap per tile has
-been built yet, and the ``clk_cfg`` gates sit with their slices 2 to 52 um
-from their tile's clock pin.
-The ``clk_cfg`` gates sit at the ``clk_core`` taps.
+``clk_core`` and ``clk_phy`` each run from the southwest clock pins along
+the south band to every tile's clock pin and to the top's registers beside
+it. The trees are the tree builder's, balanced over all sinks. Each tile's
+clock pin is a sink that carries the insertion delay of the tile's timing
+view, the buffers are SLVT, and the upper levels are routed at double width
+and spacing. The ``clk_cfg`` gates sit with their slices, 2 to 52 um from
+their tile's clock pin. They keep the smallest gate cell, because the
+larger gates' clock pins are made of many pieces of M1, and the router once
+closed a loop through such a pin.
+
+The planned structure was built as well, by script, and compared on the
+same layout: one trunk a clock that runs to the middle of the band and
+splits in halves three times, so that every tile's tap has the same cells
+and the same length of wire, with the ``clk_cfg`` gates fed from the
+``clk_core`` taps through delay cells and the tree builder used only below
+each tap. Its taps were matched to within 5 ps, and a top register shared
+its clock path with its tile's registers down to the tap, which gave the
+hold paths on the ``cfg_`` ports about 8 ps more common path credit at the
+fast corner. It reached the tile registers about 50 ps later, with more
+skew (51.7 against 41.9 ps at the slow corner), 283 more hold buffers and
+0.79 mW more clock power, so the tree builder's trees are kept. The run
+record "Clock structure and boundary hold" gives the figures, and
+``STRIP_CLOCK_STRUCTURE=trunk`` builds the trunks again.
 
 The top's registers, in ``clk_core`` and in ``clk_cfg``, are balanced
 to the arrival at the tile registers (tap plus the tile's insertion from
@@ -653,3 +665,37 @@ strip's own logic comes to 12,164 to 13,340 cells, depending on its
 constraints, against the planned 12,000. The counts are given in the run
 records, section First synthesis and FIFO depth. The limits hold twice the
 planned cells of each level as a ceiling.
+Least delays
+~~~~~~~~~~~~
+
+Hold at the boundary is budgeted by least delays beside the most delays
+above. Every strip port has a least delay of 0 ps at the strip's mean
+register arrival, as the specification gives it. The tile's least delays
+are set so that the hold delay of its port paths lies inside the tile.
+
+=======================  ============  ================
+tile ports               clock         least delay (ps)
+=======================  ============  ================
+``phy_`` inputs          ``clk_phy``   -15
+``tsv_`` inputs          ``clk_core``  -15
+``cfg_`` inputs          ``clk_core``  0
+every output             its clock     0
+=======================  ============  ================
+
+A strip input reaches the tile pin through a port buffer and some wire, so
+on its own it arrives after the mean register arrival. The tile's
+registers, however, are clocked through the strip's trunk, about 150 ps at
+the fast corner, and the early and late derates of 5% take that part of the
+clock path without a common path: 0.1 x 150 ps, or 15 ps. A least delay of
+-15 ps at the tile's inputs from the strip's ports covers it. The ``cfg_``
+paths run between registers that share the trunk up to their slice, so
+their inputs keep 0 ps.
+
+The delay belongs in the tile. The tile has room next to its port registers
+(64% of its core is cells), whereas the south band is where the strip is
+fullest (61% of the area in cells at 560 to 580 um). At 0 ps the TSV read
+lanes of the strip's first passes missed the 8 ps hold margin on global
+routes at 150 tile pins, and the delay was added in the band. With -15 ps
+none of them misses it there. The run record "Clock structure and boundary
+hold" gives the buffer counts before and after.
+

@@ -65,3 +65,12 @@ proc strip_stage_end {} {
   close $status_file
   puts [format "stage %s: %.1f s, peak memory %.2f GB" $::stage_name $seconds [expr {$peak_kb / 1048576.0}]]
 }
+
+# hold repair, which a hook of the router may replace
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+set hold_hook [file join $common_dir ../../tools/hooks/strip_hold.tcl]
+if {[file exists $hold_hook]} {
+  source $hold_hook
+}

@@ -18,8 +18,21 @@ file mkdir $out_dir
 # top's registers are balanced to the tile registers, not to the tile pins.
 # Clock buffers are SLVT to keep the trunk within its share of the budget.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# The clock pin of the larger clock gates is in many pieces of M1, and a
+# route that meets two of them closes a loop through the pin. The clk_cfg
+# gates keep their size, since each drives only the root of its tree.
+set_dont_touch [get_cells -hierarchical *u_cfg_gate?u_icg]
+
+# The tree builder's own trunks are kept. The hand-built trunks with one tap
+# a tile (STRIP_CLOCK_STRUCTURE=trunk) came out later, with more skew, hold
+# buffers and clock power.
+if {[info exists ::env(STRIP_CLOCK_STRUCTURE)] && $::env(STRIP_CLOCK_STRUCTURE) eq "trunk"} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 30
+}
 
 # The tree puts double spacing on its upper levels. Those nets get double
 # width as well, to keep the long trunks along the south band fast.
@@ -28,7 +41,7 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {[$net getSigType] eq "CLOCK" && $rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+  if {[$net getSigType] eq "CLOCK" && ([string match trunk_* [$net getName]] || ($rule ne "NULL" && [$rule getName] ne "clock_trunk"))} {
     $net setNonDefaultRule $trunk_rule
     incr trunk_nets
   }
@@ -49,7 +62,7 @@ puts [format "cts: before repair setup %.1f ps, hold %.1f ps" [worst_slack -max]
 set hold_margin 8
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -25,7 +25,7 @@ puts [format "route: global route setup %.1f ps, hold %.1f ps" [worst_slack -max
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 
