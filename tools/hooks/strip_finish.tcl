@@ -1,6 +1,5 @@
-# laypnr traces opens and dead ends by metal alone, which the rule check does not.
-# A loop is a second path between two points of one net, so it joins nothing
-# new: it is listed and left, and every other fault fails the stage.
+# laypnr traces opens, dead ends and loops by metal alone, which the rule check does not.
+# Each is listed, and any of them fails the stage.
 sta::redirect_string_begin
 check_wiring -verbose
 set wiring_report [sta::redirect_string_end]
@@ -23,3 +22,4 @@ if {$wiring_loops + $wiring_faults != $wiring_total} {
   error "finish: $wiring_total wiring faults counted, but [expr {$wiring_loops + $wiring_faults}] read"
 }
 puts "finish: $wiring_faults wiring faults, $wiring_loops loops"
+incr wiring_faults $wiring_loops
