@@ -4,6 +4,7 @@ PNR_THREADS ?= 4
 EQUIV_THREADS ?= 4
 SYNTH = gatesyn
 PNR = laypnr -exit -threads $(PNR_THREADS)
+PNR_VERSION = laypnr --version
 SIM = poppy sim
 EQUIV = eqcheck
 
@@ -35,10 +36,13 @@ SYNTH_TRIALS = $(BUILD)/synth
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their hashes with the
 # tool's version and the settings, and is rewritten only when that text changes.
+# input_stamp FILES,SETTINGS,VERSION: the version command is synthesis's unless given
+# The text goes to a file of the shell's own first, because checks that run side by side
+# call make on one build and test the same stamps.
 define input_stamp
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(or $(3),$(SYNTH) --version); echo '$(2)'; sha256sum $(1); } > $@.$$$$ || { rm -f $@.$$$$; exit 1; }; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 synth_inputs = $(1) $(2) $(SYNTH_LIBERTY) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl
@@ -149,3 +153,16 @@ four-state:
 	  > $(FOUR_STATE_OUT)/sim.log 2>&1; status=$$?; \
 	  grep -h 'UNKNOWN\|NONZERO\|FOUR STATE' $(FOUR_STATE_OUT)/sim.log; \
 	  grep -q 'FOUR STATE PASS' $(FOUR_STATE_OUT)/sim.log && exit $$status; exit 1
+
+# activity of a gate-level bench run
+SIM_THREADS ?= 4
+
+# workload_activity FOLDER,SAIF: the folder holds sources.f, top, scope, plusargs and timescale.
+# Cell timing is off, and the run must end with the bench's pass line.
+define workload_activity
+	$(SIM) -nospecify --seed 1 --threads $(SIM_THREADS) --timescale $$(cat $(1)/timescale) --top $$(cat $(1)/top) \
+	  -f $(1)/sources.f $$(cat $(1)/plusargs) --activity $(2) --activity-scope $$(cat $(1)/scope) \
+	  > $(1)/sim.log 2>&1 || { tail -n 20 $(1)/sim.log; rm -f $(2); exit 1; }
+	@grep -q 'BENCH PASS' $(1)/sim.log || { tail -n 20 $(1)/sim.log; rm -f $(2); exit 1; }
+	@grep -h '^FIGURE\|^BENCH' $(1)/sim.log
+endef
