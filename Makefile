@@ -72,20 +72,30 @@ flat-timing:
 # pictures of the README, made from a level's final layout
 PICTURE_WIDTH = 360
 
+picture_version = $(PICTURE_VERSION); convert -version
+
 define level_picture
-doc/images/$(1)_routed.png: flow/common/picture.tcl $(BUILD)/$(1)/final/$(1).def
+$(BUILD)/pictures/$(1).sha256: flow/common/picture.tcl flow/common/platform.tcl $(BUILD)/$(1)/final/$(1).def \
+  $(tile_lefs) FORCE
+	$$(call input_stamp,$$(filter-out FORCE,$$^),$(PICTURE) width $(PICTURE_WIDTH),$(picture_version))
+
+doc/images/$(1)_routed.png: $(BUILD)/pictures/$(1).sha256
 	@mkdir -p $(BUILD)/pictures doc/images
 	PICTURE_DEF=$$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE_FILE=$$(abspath $(BUILD)/pictures/$(1).png) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit $$< > $(BUILD)/pictures/$(1).log 2>&1
+	  $(PICTURE) flow/common/picture.tcl > $(BUILD)/pictures/$(1).log 2>&1
 	convert $(BUILD)/pictures/$(1).png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$$@
 endef
 
 $(eval $(call level_picture,hbm_tile))
 
-doc/images/hbm_strip_routed.png: flow/hbm_strip/picture.tcl $(BUILD)/hbm_strip/final/hbm_strip.def
+$(BUILD)/pictures/hbm_strip.sha256: flow/hbm_strip/picture.tcl $(strip_common) $(BUILD)/hbm_strip/final/hbm_strip.def \
+  $(STRIP_TILE_LEF) $(strip_lefs) FORCE
+	$(call input_stamp,$(filter-out FORCE,$^),$(strip_environment) $(PICTURE) width 720,$(picture_version))
+
+doc/images/hbm_strip_routed.png: $(BUILD)/pictures/hbm_strip.sha256
 	@mkdir -p $(BUILD)/pictures doc/images
 	$(strip_environment) PICTURE_DEF=$(abspath $(BUILD)/hbm_strip/final/hbm_strip.def) \
-	  PICTURE_PNG=$(abspath $(BUILD)/pictures/hbm_strip.png) QT_QPA_PLATFORM=offscreen openroad -exit $< \
+	  PICTURE_PNG=$(abspath $(BUILD)/pictures/hbm_strip.png) $(PICTURE) flow/hbm_strip/picture.tcl \
 	  > $(BUILD)/pictures/hbm_strip.log 2>&1
 	convert $(BUILD)/pictures/hbm_strip.png -resize 720x -colors 64 PNG8:$@
 

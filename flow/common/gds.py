@@ -6,10 +6,10 @@ import klayout.db as db
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Stream the routed strip to GDS with the tile's and the cells' layouts.")
+    parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells and hardened blocks.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
-    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and tile LEFs")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell and block LEFs")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
     parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("NAME", "GDS"),
                         help="a hardened block and its own GDS")
@@ -85,7 +85,10 @@ def main():
     if extra:
         sys.exit(f"gds: cells outside {arguments.top}: {' '.join(extra[:20])}")
 
-    layout.write(arguments.out)
+    # no time stamp, so that an unchanged layout streams to the same bytes
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"gds: {filled} cell layouts from the library, {len(list(layout.each_cell()))} cells in all, "
           f"written to {arguments.out}")
 

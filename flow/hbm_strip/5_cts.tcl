@@ -27,8 +27,14 @@ set_dont_touch [get_cells -hierarchical *u_cfg_gate?u_icg]
 # The tree builder's own trunks are kept. The hand-built trunks with one tap
 # a tile (STRIP_CLOCK_STRUCTURE=trunk) came out later, with more skew, hold
 # buffers and clock power.
-if {[info exists ::env(STRIP_CLOCK_STRUCTURE)] && $::env(STRIP_CLOCK_STRUCTURE) eq "trunk"} {
+set clock_structure tree
+if {[info exists ::env(STRIP_CLOCK_STRUCTURE)] && $::env(STRIP_CLOCK_STRUCTURE) ne ""} {
+  set clock_structure $::env(STRIP_CLOCK_STRUCTURE)
+}
+if {$clock_structure eq "trunk"} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
+} elseif {$clock_structure ne "tree"} {
+  error "cts: no clock structure $clock_structure, only tree or trunk"
 } else {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_skew 50 \
     -sink_clustering_size 24 -sink_clustering_max_diameter 30

@@ -93,9 +93,6 @@ something unchecked:
   sign-off draws them.
 - `make strip-scan-shift` loads every flop and shifts 256 cycles. A full
   serial shift of the strip passed once and takes 93 minutes.
-- Only synthesis reruns by the content of its inputs. The layout stages
-  rerun by file dates, so a build that must be trusted starts from an
-  empty `build/`.
 
 ## Layout of the repository
 
@@ -126,6 +123,11 @@ It runs the testbench through `signoff` at both levels, takes the tile from
 RTL through global placement, proves the placed netlist equal to the RTL,
 runs `signoff --early` at both levels and holds the placed tile to its
 floorplan and scan targets. It ends with a count of passed and failed checks.
+
+Every stage, from synthesis to the GDS, reruns when the content of its
+inputs changes. Its stamp holds the hashes of the files it reads with the
+tool's version and settings, so a touched file or a result rebuilt
+byte for byte starts nothing after it.
 
 Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
 `make tile-gds` for the tile, the `strip-` targets for the top,
