@@ -650,21 +650,6 @@ tile flop and a channel register or counter in the south band, within one
 the tile keeps 376 ps and the top's logic takes 505 ps before its 60 ps
 share.
 
-Threshold voltage
-~~~~~~~~~~~~~~~~~
-
-SLVT cells are at most 32% of the cells, for the stack's thermal budget.
-Synthesis maps to RVT, and timing repair may use LVT and SLVT.
-
-Cells
-~~~~~
-
-The first synthesis measured the tile at each accepted depth, and depth 6
-brings it nearest the planned 25,000 cells, so ``FIFO_DEPTH`` is 6. The
-strip's own logic comes to 12,164 to 13,340 cells, depending on its
-constraints, against the planned 12,000. The counts are given in the run
-records, section First synthesis and FIFO depth. The limits hold twice the
-planned cells of each level as a ceiling.
 Least delays
 ~~~~~~~~~~~~
 
@@ -699,3 +684,18 @@ routes at 150 tile pins, and the delay was added in the band. With -15 ps
 none of them misses it there. The run record "Clock structure and boundary
 hold" gives the buffer counts before and after.
 
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 32% of the cells, for the stack's thermal budget.
+Synthesis maps to RVT, and timing repair may use LVT and SLVT.
+
+Cells
+~~~~~
+
+The first synthesis measured the tile at each accepted depth, and depth 6
+brings it nearest the planned 25,000 cells, so ``FIFO_DEPTH`` is 6. The
+strip's own logic comes to 12,164 to 13,340 cells, depending on its
+constraints, against the planned 12,000. The counts are given in the run
+records, section First synthesis and FIFO depth. The limits hold twice the
+planned cells of each level as a ceiling.
