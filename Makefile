@@ -6,6 +6,7 @@ include flow/hbm_tile/stages.mk
 include flow/hbm_tile/backend.mk
 include flow/hbm_strip/stages.mk
 include flow/hbm_strip/backend.mk
+include flow/common/handoff.mk
 
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD)/check

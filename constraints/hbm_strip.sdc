@@ -42,7 +42,10 @@ if {$::sdc_mode eq "func"} {
 
 # loads and drivers
 set_load 3 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without driving cells, because the model would add the driver to every arc.
+if {!([info exists ::sdc_views] && $::sdc_views)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budgets
 # Budgets count from the mean clock arrival at the registers once the tree is built.

@@ -11,23 +11,80 @@ the Specification.
 Hand-off
 --------
 
-The Makefile builds all views from a clean checkout, for both levels
-(``hbm_tile`` and ``hbm_strip``).
+``make handoff`` collects the views of both levels (``hbm_tile`` and
+``hbm_strip``) in ``build/handoff/``, from the final layouts and from the
+sign-off run of each level in ``build/signoff/``. Those runs must exist and
+have passed. ``LEVEL`` stands for either level.
 
-=====================================  ===============================================
-item                                   content
-=====================================  ===============================================
-GDS                                    tile and strip layouts
-LEF abstracts                          outline, pins and obstructions of each level
-Liberty timing views                   one per corner, SS for setup and FF for hold
-netlists                               final netlist of each level
-SPEF                                   parasitics of each level per corner
-SDC                                    one per mode, ``func`` and ``shift``
-peak-load activity                     switching activity of the testbench's workload
-grid sizing rationale                  the Specification, section Grid sizing
-IR reports                             worst drop per rail of each tile instance at
-                                       1.25 times peak load
-=====================================  ===============================================
+=========================  ==========================================  ==========================================
+view                       target that builds it                       path under ``build/handoff/``
+=========================  ==========================================  ==========================================
+GDS                        ``tile-gds``, ``strip-gds``                 ``LEVEL/LEVEL.gds``
+LEF abstract               ``tile-routed-views``,                      ``LEVEL/LEVEL.lef``
+                           ``strip-routed-views``
+Liberty, per corner        ``tile-routed-views``,                      ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``,
+                           ``strip-routed-views``                      ``_fast.lib``
+final netlist              ``tile-final``, ``strip-final``             ``LEVEL/LEVEL.v``
+SPEF, per corner           ``signoff`` (the level's run)               ``LEVEL/LEVEL_slow.spef``, ``_typical.spef``,
+                                                                       ``_fast.spef``
+SDC, per mode              ``handoff``                                 ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+workload activity (SAIF)   ``handoff``                                 ``hbm_strip/hbm_strip_workload.saif``
+drop per tile instance     ``handoff``                                 ``hbm_strip/hbm_strip_ir.txt``
+manifest                   ``handoff``                                 ``manifest.json``
+=========================  ==========================================  ==========================================
+
+Each view is copied into ``build/handoff/`` by ``handoff``, which builds
+whatever is missing or out of date first. The grid sizing is derived in the
+Specification, section Grid sizing.
+
+The abstracts block every routing layer that the level uses over the whole
+outline (M1 to M6 for the tile, M1 to M9 for the strip), so only the pins
+are open to the top. The timing views are written from the routed
+database with the router's own extraction, one corner a session, with the
+constraints read in layout mode and without driving cells, so scan arcs are
+included. They hold no clock uncertainty. Their setup and hold checks
+include the derates of the constraints, and their clock-to-output arcs do
+not, so the top's derates apply to those arcs once, as to any cell.
+
+The SPEF files are those of the sign-off run. The kit's extraction rules
+have one process corner, so the three files of a level hold the same
+parasitics. The SDC of each mode is written by the router from the final
+layout with that mode set. It names the reference register of every port
+budget, so it reads without the sign-off helper that the source
+constraints use.
+
+The activity comes from the testbench's ``workload`` test (seed 1, at the
+signed-off period) on both final netlists together, with the kit's cell
+models and no cell timing, and the run must pass. It covers the strip's
+nets and those inside every tile instance, under the scope
+``hbm_strip_tb/dut``, which is the scope to give ``read_saif``. The drop
+report gives the top's drop at each tile instance plus the tile's own, at
+1.25 times the workload's power, from both sign-off runs.
+
+``manifest.json`` lists every file with its size and SHA-256, the commit
+and whether the tree was clean, and for each level the sign-off run folder,
+its verdict and the sources changed since that run. It is written only if
+both runs passed and every build file that a run recorded (the layouts,
+the synthesized netlists and the tile's views) is still the one it judged.
+
+Before the manifest is written, ``handoff-check`` compares the strip's
+views with its final layout and fails on any difference:
+
+* every pin of the DEF is in the abstract with the same direction, layer
+  and shapes, and no other pin is, and the abstract's size is the die's
+* every metal layer that carries wires or pins is obstructed over the whole
+  outline
+* at each corner, the router times the routed strip with the parasitics the
+  views were written from, and every setup, hold and clock-to-output arc of
+  the view must be within 2 ps of it. This is done three times, with every
+  input's transition and every output's load at 0 ps and 3 fF (the load of
+  the constraints), at 40 ps and 11.52 fF, and at 80 ps and 46.08 fF.
+
+Its report is in ``build/verify/check_views/report.txt``.
+
+Arcs of the reset pins are not compared, because their paths to the first
+synchronizer stage are bounded without clock latency, and neither is
+``scan_en``, which has arcs to both clocks, nor the clock pins' own arcs.
 
 Placement and bumps
 -------------------
