@@ -8,7 +8,7 @@ STRIP_FINAL = $(STRIP_BUILD)/final
 
 strip_tile_libs = $(STRIP_TILE_LIB_SLOW) $(STRIP_TILE_LIB_FAST)
 
-.PHONY: strip-cts strip-route strip-final strip-gds strip-clock-report strip-signoff
+.PHONY: strip-cts strip-route strip-final strip-gds strip-clock-report strip-clock-structure strip-signoff
 
 strip-cts: $(STRIP_BUILD)/cts/hbm_strip.odb
 strip-route: $(STRIP_BUILD)/route/hbm_strip.odb
@@ -69,6 +69,16 @@ strip-clock-report: $(STRIP_FINAL)/hbm_strip.odb
 	    > $(STRIP_BUILD)/logs/clock_$$corner.log 2>&1; \
 	  status=$$?; grep -h '^clock:' $(STRIP_BUILD)/logs/clock_$$corner.log; \
 	  [ $$status -eq 0 ] || { tail -n 5 $(STRIP_BUILD)/logs/clock_$$corner.log; exit 1; }; \
+	done
+
+# clock structure: insertion, skew and shared clock paths at SS and FF, tree cells, wire and power at TT
+strip-clock-structure: $(STRIP_FINAL)/hbm_strip.odb
+	for corner in slow fast typical; do \
+	  $(strip_environment) CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $<) \
+	    CLOCK_PARASITICS=$(abspath $(STRIP_SIGNOFF))/parasitics $(PNR) tests/clock_structure.tcl \
+	    > $(STRIP_BUILD)/logs/clock_structure_$$corner.log 2>&1; \
+	  status=$$?; grep -h '^clock-structure:' $(STRIP_BUILD)/logs/clock_structure_$$corner.log; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(STRIP_BUILD)/logs/clock_structure_$$corner.log; exit 1; }; \
 	done
 
 # one whole run at a time: it needs the tile's whole run for its levels check
