@@ -7,6 +7,7 @@ include flow/hbm_tile/backend.mk
 include flow/hbm_strip/stages.mk
 include flow/hbm_strip/backend.mk
 include flow/common/handoff.mk
+include flow/common/pictures.mk
 
 SIGNOFF = signoff
 CHECK_OUT = $(BUILD)/check
@@ -38,9 +39,9 @@ depth-sweep:
 SIGNOFF_JOBS ?= 4
 
 signoff: tile-gds tile-routed-views strip-gds
-	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbm_tile
-	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/hbm_strip
-	$(MAKE) tile-clock-report strip-clock-report
+	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hbm_tile
+	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hbm_strip
+	$(MAKE) tile-clock-report strip-clock-report strip-clock-structure
 	bash tests/fifo_jitter.sh
 	bash tests/four_state.sh
 	bash tests/depth_sweep.sh

@@ -489,6 +489,34 @@ densest: 698 pins over 68 um is about one pin in every third M3 track
 pins and 2 reset pins, which take about 21 um at two M4 tracks (96 nm)
 apart, in the lowest part of the edge, next to the clock pins.
 
+.. figure:: images/hbm_tile_units.png
+
+   Placed cells of the tile by unit, north up, from the final layout of the
+   signed-off build of 29a8002 (run record "Both levels signed off from a
+   clean checkout"), drawn by ``make unit-pictures``.
+
+In the signed-off layout pc0's cells lie in the west half and pc1's in the
+east half, and the two write FIFOs meet at the centre line. The PHY port
+registers (PHY input and output registers and the command word inputs) form
+a band about 6 um high along the south edge, and the TSV capture and write
+registers a band of the same height along the north edge, each next to its
+pins. Each FIFO lies in the half nearer the edge that it drives. The read
+FIFO fills the southern 55 um of each half above the PHY output registers,
+with the read steering in blocks along its northern side, at 30 to 60 um.
+The write FIFO fills the northern half from about 63 to 124 um, and the
+write steering lies in blocks inside it at 85 to 130 um, below the TSV
+write registers. The write data stage is a row at about 53 to 63 um between
+the two FIFOs. The two directions therefore cross in the middle: write
+halves pass the read FIFO on their way up to the write data stage, and read
+lanes pass the write FIFO on their way down to the read steering. The
+command path runs along the centre line, with the decoded fields at 52 to
+85 um beside the write FIFO's write port and the die-select decode next to
+the north band. The reset synchronizers sit at the centre above the south
+band. The map registers lie partly along the west edge next to their pins
+and partly near the centre line. Hold buffers are spread over the whole
+tile and are densest in the two port bands. The gearboxes are wiring and
+have no cells.
+
 Strip outline
 ~~~~~~~~~~~~~
 
@@ -511,6 +539,36 @@ above its tile pin on the same layer, and passes through one buffer next to
 its edge. AXI4-Lite, scan, reset and ``cfg_phase`` ports are on the west
 edge, and the clocks enter at the southwest corner. The top routes signals
 on M1 to M7, and M8 and M9 carry power only.
+
+.. figure:: images/hbm_strip_units.png
+
+   Placed cells of the strip's west end and south band by unit, with the
+   tiles as outlines, from the final layout of the signed-off build of
+   29a8002 (run record "Both levels signed off from a clean checkout"),
+   drawn by ``make unit-pictures``. The west end is drawn at twice the
+   scale of the band, which is cut into four rows.
+
+The channel registers of each slice form one block. For slices 1 to 7 the
+block is about 30 um wide and lies in the south band under the channel west
+of the slice's tile, so its ``cfg_`` wires turn straight up the channel to
+the lowest part of the tile's west edge, where the tile's ``cfg_`` pins
+are. Slice 0 has no channel to its west, and its block fills the west end
+beside tile 0 from about 22 to 50 um up. The register bus stages lie in the
+band between the blocks. The phase copies and reset stages, which pass from
+slice to slice eastwards, lie in the band between each block and the one
+west of it. The nine ``clk_cfg`` clock gates are in the band as well, slice
+0's and the divider's under tile 0 and the others within 30 um of their
+slice's block.
+
+The AXI4-Lite slave sits along the west edge next to its ports, at 20 to 45
+um, except for its read data register, which lies in the band beside slice
+1's block, about 120 um from the ``s_axil_rdata`` pins. The divider's phase
+registers are on the west edge at about 25 um, and the synchronizers of
+``rst_cfg_n`` and ``rst_core_n`` lie in the west end at about 47 and 18 um.
+The PHY port buffers form a row along the south edge under every tile, and
+the buffers of the west-edge ports line that edge. Clock buffers of the two
+trunks are spread along the band. Hold buffers sit along the west edge
+beside the slave and in a row on the south edge under tiles 0 and 1.
 
 Clocking
 --------
