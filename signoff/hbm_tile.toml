@@ -14,17 +14,18 @@ sdc = ["constraints/hbm_tile.sdc"]
 name = "shift"
 sdc = ["constraints/hbm_tile_shift.sdc"]
 
-# port budgets: the strip's figures plus its 60 ps share
+# port budgets: the strip's figures plus its 60 ps share, and inputs from
+# the strip's ports up to 15 ps early
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
-input_ns = [0.0, 0.436]
+input_ns = [-0.015, 0.436]
 output_ns = [0.0, 0.436]
 
 [[timing.port]]
 name = ["tsv_*"]
 modes = ["func"]
-input_ns = [0.0, 0.483]
+input_ns = [-0.015, 0.483]
 output_ns = [0.0, 0.483]
 
 [[timing.port]]
