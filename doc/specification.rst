@@ -629,7 +629,9 @@ level     layers                          use
 ========  ==============================  ====================================
 tile      M1, M2                          rails
 tile      M5 vertical, M6 horizontal      straps, supply pins on M6
-top       M7 vertical                     straps joined to the tiles' M6 straps
+top       M1, M2                          rails of the top's own rows
+top       M5 vertical, M6 horizontal      straps over the top's own rows
+top       M7 vertical                     straps joined to the tiles' M6 pins
 top       M8 horizontal, M9 vertical      straps, M9 under the bumps
 ========  ==============================  ====================================
 
@@ -645,44 +647,94 @@ as 0.5% inside the tile and 1.9% in the top.
 Grid sizing
 ~~~~~~~~~~~
 
-The grid is sized once, from the first power run at peak load, and is kept
-unchanged through timing closure. Peak load is the testbench's sustained
-workload: all channels bursting back to back, reads alternating with
-writes, with random data. Its activity on the routed netlist gives each
-tile's and the top's power.
+The grid is sized from the first power and IR runs of each level at peak
+load and is kept unchanged through timing closure. Peak load is the
+testbench's sustained workload: all channels bursting back to back, reads
+alternating with writes, with random data. Its activity on the routed
+netlist gives each tile's and the top's power at the typical corner, and
+the IR analysis draws that power from the 0.7 V supply of the same corner.
+The current of a rail is therefore the power over 0.7 V.
 
 Static drop is linear in the resistance of the straps, so a level's drop
 scales with the inverse of its metal density (strap width over pitch). The
-first analysis on the initial grid gives the drop inside the tile, measured
-from its M6 pins, and the drop of the top from the bumps to the tile pins
-at the worst tile. Each level's density is then scaled by its drop over its
-share. The top's share must carry the current of all eight tiles from bumps
+tile's drop is measured from its M6 pins, and the top's from the bumps to
+the tile pins at the worst tile. A level whose drop on the initial grid
+exceeds its share has its density raised by the ratio of the two. At 1.25
+times the peak load the shares are 0.625% for the tile and 2.375% for the
+top. The top's share must carry the current of all eight tiles from bumps
 of one supply 100 um apart, which needs dense M8 and M9 straps.
 
-Each pitch holds one VDD and one VSS strap. The initial grid is:
+Each pitch holds one VDD and one VSS strap, and the M1 and M2 rails, 0.018
+um wide, follow every row edge. The grid is:
 
 =====  =====  ==========  ==========  ===================
 level  layer  width (um)  pitch (um)  density per supply
 =====  =====  ==========  ==========  ===================
-tile   M5     0.12        5.4         2.2%
+tile   M5     0.12        2.7         4.4%
 tile   M6     0.288       5.4         5.3%
+top    M5     0.12        5.4         2.2%
+top    M6     0.288       5.4         5.3%
 top    M7     0.544       5.4         10.1%
 top    M8     1.6         8.0         20%
 top    M9     1.6         10.0        16%
 =====  =====  ==========  ==========  ===================
 
-The M9 pitch is a fifth of the bump pitch, so each bump covers two straps
-of its supply.
+The top's rails and its M5 and M6 straps cover only its own rows and stay
+outside the tiles. The M9 pitch is a fifth of the bump pitch, so each bump
+covers two straps of its supply. Over the strip's outline of 740.826 x
+156.330 um the bumps form 15 columns and 3 rows, 23 of them VDD and 22
+VSS, and the analysis feeds the rails from the 46 and 44 M9 straps under
+them.
 
-==============================================  ==========================
-figure                                          value
-==============================================  ==========================
-tile power at the workload                      from the first power run
-top power at the workload                       from the first power run
-tile drop on the initial grid                   from the first power run
-top drop on the initial grid, worst tile        from the first power run
-sized densities per layer                       from the drops above
-==============================================  ==========================
+The first runs are the whole sign-off runs of the run records "First pass
+of the tile back end" (e341785) and "Strip to GDS, first pass" (31124ff).
+The sign-off is the whole run of both levels from a clean checkout of
+29a8002 (run record "Both levels signed off from a clean checkout"). The
+current of a bump is the mean over the bumps of its supply.
+
+==========================================  ===============  =====================
+figure                                      first runs       sign-off of 29a8002
+==========================================  ===============  =====================
+tile power at the workload                  not recorded     20.57 mW
+strip power at the workload                 175.6 mW         176.59 mW
+of which the eight tiles                    161.7 mW         164.57 mW
+current per rail, one tile                  not recorded     29.4 mA
+current per rail, strip                     251 mA           252 mA
+current per VDD bump                        10.9 mA          11.0 mA
+current per VSS bump                        11.4 mA          11.5 mA
+tile drop, from its M6 pins                 not recorded     0.24% (1.7 mV)
+top drop, bumps to the worst tile           1.68% (11.8 mV)  1.71% (12.0 mV)
+==========================================  ===============  =====================
+
+The record of the tile's first run says that power and IR passed but gives
+neither figure, so the tile's power and drop on the initial grid are not
+known from that run. In the strip's first run the eight tiles drew 161.7
+mW, about 20.2 mW each. At 1.25 times the workload's power every current
+above is a quarter higher, 13.7 mA for a VDD bump and 14.3 mA for a VSS
+bump at sign-off.
+
+On the initial grid the top's drop was 1.68% against its share of 1.9%,
+and the tile's IR check passed against 0.5%, so no density was raised, and
+the table of the grid gives the density that each layer got. The grid
+stages of both levels, and the floorplans and settings that they read,
+have not changed since 0e15b74, which came before the first runs of either
+level, so every run above analysed the same grid.
+
+At sign-off the tile uses 0.24% of its 0.5%. Its M5 straps are at 2.7 um,
+half the platform's usual pitch, because most of the drop inside the tile
+is along the M1 and M2 rails between M5 straps. No point of a rail is then
+more than 1.35 um from an M5 strap of its supply, and the tile's 25 M6 pin
+straps of each supply span its whole width, so the tile needs less than
+half of its share. The top uses 1.71% of its 1.9%. It carries the current
+of all eight tiles, 252 mA a rail, from bumps of one supply 100 um apart
+to the tile pins, and its grid was kept once its first drop, 1.68%, was
+within the share, so it sits about a tenth below it. The top's drop rose
+from 1.68% to 1.71% as the tiles' power rose from 161.7 to 164.57 mW. The
+worst tile is ``u_tile1`` on VDD (12.0 mV) and ``u_tile7`` on VSS (10.7
+mV), since each tile meets the bumps of each supply at a different offset.
+Both levels together at 1.25 times the workload's power reach 2.42% on VDD
+at ``u_tile1`` and 2.22% on VSS at ``u_tile7``, against 3% (run record
+"Both levels signed off from a clean checkout").
 
 Budgets
 -------
