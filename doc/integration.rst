@@ -90,31 +90,294 @@ Placement and bumps
 -------------------
 
 The strip is 740.826 x 156.330 um with the tile as built, and routes
-signals on M1 to M7. Its M8 and
-M9 carry its power straps, with M9 under the bumps, so chip-level wires
-must not cross it. VDD and VSS bumps alternate at a 50 um pitch over it.
+signals on M1 to M7. Its M8 and M9 carry its power straps, with M9 under
+the bumps, so chip-level wires must not cross it.
 
-The tile pitch of 91.368 um does not match the bump pitch, so each tile
-sits at a different offset against the bumps, and the worst instance
-governs the drop. The IR reports hold for a bump grid centred on the
-strip. A copy placed at another offset against the chip's bump array, or
-in another orientation, needs a separate analysis, and the worse of the
-two copies governs.
+The IR figures assume that each copy sits under a checkerboard of 16 um
+VDD and VSS bumps at a 50 um pitch, 15 columns by 3 rows, centred on the
+outline, each bump feeding the M9 straps of its own net beneath it. The
+strip's power grid stage writes this grid, and it is the list of power
+sources in the strip's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump grid over one copy
+     - value
+   * - first bump (VDD), from the lower-left corner of the outline
+     - 20.413 um east, 28.165 um north
+   * - pitch in x and in y
+     - 50 um
+   * - bumps
+     - 15 x 3, 23 VDD and 22 VSS (VDD where column plus row is even)
+
+A copy meets this grid when a VDD bump of the die's array lies 20.413 um
+east and 28.165 um north of the lower-left corner of its outline. Two
+copies both meet it when their corners are apart by whole multiples of
+50 um in x and in y that add up to a multiple of 100 um. Side by side in
+one row, for example, their corners can be 800 um apart, which leaves
+59.174 um between the outlines. The grid is symmetric about both centre
+lines of the strip, and all four corner bumps are VDD, so a copy
+mirrored about either axis or rotated by 180 degrees sees the same bumps,
+and the figures below hold for it, when the same rule holds for the
+lower-left corner of its outline on the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop
+     - VDD
+     - VSS
+     - limit
+     - run
+   * - strip, at the workload's power
+     - 1.71% (11.99 mV)
+     - 1.53% (10.7 mV)
+     - 1.9%
+     - whole sign-off of 29a8002, IR check
+   * - tile, at the workload's power
+     - 0.23%
+     - 0.24%
+     - 0.5%
+     - whole sign-off of 29a8002, IR check
+   * - worst tile instance, 1.25 x the workload's power
+     - 2.42% (``u_tile1``)
+     - 2.22% (``u_tile7``)
+     - 3%
+     - ``tests/ir_per_tile.py`` on the whole sign-off of 29a8002
+
+The drops are taken from a supply of 0.70 V. The tile pitch of 91.368 um
+does not match the bump pitch, so each tile instance sits at its own
+offset against the bumps, and the worst instance governs. The figure of
+an instance adds the top's drop at the instance, where the strip's
+analysis draws the tile's current at one point, to the tile's own worst
+drop, and scales the sum by 1.25. It is an estimate until the strip is
+analysed with each tile's own grid.
+
+A copy at any other offset, including a shift of 50 um in one direction,
+which swaps VDD and VSS, needs a new IR run. The power sources of the
+strip's sign-off configuration are set to the M9 straps under the bumps
+at that offset, the strip's power and IR checks are run with them, and
+``tests/ir_per_tile.py`` is run on the result. If the two copies sit at
+different offsets, each is analysed and the worse one governs.
+
+The strip has one pin order. PHY ports sit on the south edge below their
+tile and TSV ports on the north edge above it, with channel 0 at the west
+end, pc0 in the west half of each tile and pc1 in the east half, and the
+lanes of each half in ascending columns from west to east (Specification,
+section Tile outline). A mirrored or rotated copy keeps this order on its
+own edges, so the die's PHY and TSV wiring of that copy must follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation on the die
+     - PHY edge
+     - clocks, AXI4-Lite, scan and reset pins
+     - channels and lanes, from west to east
+   * - R0 (as built)
+     - south
+     - southwest corner, west edge
+     - channel 0 to 7, lanes ascending
+   * - MY (mirrored about the vertical axis)
+     - south
+     - southeast corner, east edge
+     - channel 7 to 0, pc1 before pc0, lanes descending
+   * - MX (mirrored about the horizontal axis)
+     - north
+     - northwest corner, west edge
+     - channel 0 to 7, lanes ascending
+   * - R180
+     - north
+     - northeast corner, east edge
+     - channel 7 to 0, pc1 before pc0, lanes descending
+
+Power
+-----
+
+Peak load is the testbench's ``workload`` test, with every channel
+bursting back to back (Specification, section Grid sizing). Its power
+comes from the whole sign-off of 29a8002 (run record "Both levels signed
+off from a clean checkout"), averaged over 4,849 ns of the test at the
+signed-off period. Sign-off takes power at the typical corner, and its IR
+analysis uses the same supply of 0.70 V, so the current is the power
+divided by 0.70 V. VDD carries this current into a copy and VSS carries
+it back. The strip's figure counts every tile instance at the power of
+the tile's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power at peak load (mW)
+     - current per rail (mA)
+     - power at 1.25 x peak load (mW)
+     - current per rail (mA)
+   * - one copy of the strip
+     - 176.59
+     - 252.3
+     - 220.74
+     - 315.3
+   * - its eight tiles
+     - 164.57
+     - 235.1
+     - 205.72
+     - 293.9
+   * - its own cells
+     - 12.01
+     - 17.2
+     - 15.02
+     - 21.5
+   * - one tile
+     - 20.57
+     - 29.4
+     - 25.71
+     - 36.7
+   * - both copies
+     - 353.18
+     - 504.5
+     - 441.47
+     - 630.7
+
+The drop limit of 3% per rail applies at 1.25 times peak load
+(Specification, section Power).
 
 Clocks
 ------
 
 ``clk_core`` and ``clk_phy`` enter at the southwest corner from the PHY's
-clock source, and ``clk_cfg`` is made inside the strip. The insertion delay
-of ``clk_core`` is at most 595 ps from the strip's pin at SS with derates,
-planned as 295 ps of trunk, 270 ps inside the tile and 30 ps of derate
-margin. The strip's port delays (376 ps on the ``phy_`` ports) count from
-the clock's arrival at its registers, so the PHY's clock paths to its
-registers on these ports must be matched to the strip's measured
-insertion. The timing views carry that insertion. In the signed-off
-build of 29a8002 it is 411.6 ps for ``clk_core`` and 443.8 ps for
-``clk_phy`` at SS with derates, and 285.7 and 309.1 ps at FF, measured to
-the tile registers.
+clock source. ``clk_cfg`` is made inside the strip from ``clk_core``, so
+its insertion counts with ``clk_core``. Insertion is measured from the
+strip's clock pin to the registers of the latest tile, with the tile's
+own insertion taken from its timing view and with the derates of the
+constraints. The Specification allows 595 ps of insertion, planned as
+295 ps to the tile's pin, 270 ps inside the tile and 30 ps of derate
+margin, and 100 ps of skew across the hierarchy (Specification, section
+Clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, 29a8002 (ps)
+     - skew, 29a8002 (ps)
+     - insertion, 50bdf67 (ps)
+     - skew, 50bdf67 (ps)
+   * - ``clk_core``
+     - SS
+     - 411.6
+     - 35.5
+     - 420.1
+     - 41.9
+   * - ``clk_phy``
+     - SS
+     - 443.8
+     - 36.5
+     - 445.7
+     - 45.9
+   * - ``clk_core``
+     - FF
+     - 285.7
+     - 19.5
+     - 287.8
+     - 19.8
+   * - ``clk_phy``
+     - FF
+     - 309.1
+     - 7.5
+     - 307.3
+     - 19.8
+
+The 29a8002 columns are ``make strip-clock-report`` on the build that the
+whole sign-off of 29a8002 judged (run record "Both levels signed off from
+a clean checkout"). The 50bdf67 columns are ``make strip-clock-report`` on
+the build of commit 50bdf67, which has had no whole sign-off. In that
+build at SS, ``clk_core`` reaches the tile pins after 234.5 to 252.5 ps
+and the tile registers 165.8 to 167.6 ps later, and ``clk_phy`` after
+251.2 to 263.7 ps and 180.5 to 182.1 ps. The figures of the layout that
+is handed off will be those of its own whole sign-off.
+
+The strip's port budgets count from the clock's mean arrival at the
+strip's registers, and the timing views carry the strip's insertion. The
+PHY's clock path to its registers on the ``phy_`` ports must therefore be
+matched to its path to the strip's ``clk_phy`` pin plus the strip's
+insertion of ``clk_phy``, at SS and at FF. The same holds for the die's registers on
+the ``tsv_`` ports and ``clk_core``. A die register clocked later than the
+strip's registers loses the difference from the setup of its paths into
+the strip and from the hold of its paths out of it. Clocked earlier, it
+loses it from the hold of its paths in, where the least delay of 0 ps
+leaves no room, and from the setup of its paths out.
+
+Port timing
+-----------
+
+Every port except the resets is budgeted against the clock that times
+it, counted from that clock's mean arrival at the strip's registers. The SDC
+of the hand-off names the reference register of each budget. The most
+delay is the time that the die's side of a path may take, from its
+register's clock edge to the pin for an input and from the pin to its
+register's capture for an output. The least delay is the shortest time
+that the die's side may take, and it is 0 ps at every port
+(Specification, section Least delays). The figures are the
+Specification's (sections Clocks and modes and Budgets), as the strip's
+constraints set them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, ``func`` mode
+     - clock
+     - period (ps)
+     - most delay (ps)
+     - least delay (ps)
+   * - ``phy_chC_...``
+     - ``clk_phy``
+     - 941.176
+     - 376
+     - 0
+   * - ``tsv_chC_...``
+     - ``clk_core``
+     - 941.176
+     - 423
+     - 0
+   * - ``s_axil_...``
+     - ``clk_cfg``
+     - 1,882.353
+     - 941
+     - 0
+   * - ``cfg_phase``, ``scan_en``, ``scan_in`` and ``scan_out`` [0], [1], [4]
+     - ``clk_core``
+     - 941.176
+     - 470.6
+     - 0
+   * - ``scan_in`` and ``scan_out`` [2], [3]
+     - ``clk_phy``
+     - 941.176
+     - 470.6
+     - 0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk_cfg``
+     - 1,882.353
+     - 941.2
+     - 0
+   * - ``rst_core_n``, ``rst_phy_n``, ``rst_cfg_n``
+     - none
+     -
+     - 941.176 from the pin to the first synchronizer stage, without clock
+       latency
+     - no hold relation
+
+In ``shift`` mode every clock runs at 10,000 ps, and every port except
+the resets has a most delay of 3,000 ps (30% of the period) and a least
+delay of 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every
+input and 3 fF on every output. Inside the strip, 60 ps of each ``phy_``
+and ``tsv_`` path belong to its port buffer and the wire to the tile pin
+(Specification, section Tile port delays).
+
+``scan_en`` is constant in both modes, so neither times its setup. The
+die must change it only around a shift, while the clocks run at the
+shift period.
 
 Configuration access
 --------------------
@@ -132,7 +395,28 @@ holds such a master off until the slave can answer.
 Reset sequence
 --------------
 
-Both clocks must run during reset, because the flops reset synchronously.
+The reset pins are asserted and released asynchronously. The flops reset
+synchronously, so ``clk_core`` and ``clk_phy`` must run while a pin is
+low, and every pin must stay low for at least four ``clk_core`` cycles
+(3,765 ps), so that both clocks sample it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - resets
+     - keeps
+   * - ``rst_core_n``
+     - the FIFOs and ports of every tile, the error counters
+     - mode and maps
+   * - ``rst_phy_n``
+     - the FIFOs and ports of every tile
+     - counters, mode and maps
+   * - ``rst_cfg_n``
+     - the AXI4-Lite slave, ``MODE``, ``MAP0`` to ``MAP5``, the counters
+     - the tiles' FIFOs
+
+The sequence after power-up is:
 
 #. Hold ``rst_core_n``, ``rst_phy_n`` and ``rst_cfg_n`` low for at least
    four ``clk_core`` cycles, then release them.
@@ -142,35 +426,155 @@ Both clocks must run during reset, because the flops reset synchronously.
 #. Start commands and write data on a channel only while its
    ``phy_ready`` is high.
 
+``phy_ready`` rises once both FIFOs of both pseudo-channels run and
+``MODE.ENABLE`` is set. Its rise is counted in ``clk_phy`` rising edges,
+edge 1 being the first after the reference, for an enabled channel
+``C`` with its maps loaded (Interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - counted from
+     - earliest edge
+     - latest edge
+   * - ``rst_core_n`` or ``rst_phy_n``
+     - the pin's release
+     - 20
+     - 23
+   * - ``rst_cfg_n``
+     - the ``clk_core`` edge that takes the ``MODE`` write that sets
+       ``ENABLE``
+     - 8 + 2C
+     - 9 + 2C
+
+In zero-delay simulation the rise comes at the earliest edge at every
+``clk_phy`` phase of the testbench's reset, ``phase`` and ``slip`` runs.
+The latest edge allows each clock crossing on the way to resolve one
+cycle late. A reset that falls while a read burst is crossing
+may cut it after half A has reached the PHY. Every other burst arrives
+whole and in order.
+
 ``MODE.ENABLE`` must be cleared before a map is changed. After
 ``rst_cfg_n`` the maps are at their reset value and ``MODE.ENABLE`` is
 low, so steps 2 and 3 are repeated. ``rst_core_n`` or ``rst_phy_n`` alone
-keeps the mode and maps. What each reset does to traffic in flight is
-given in the Interface document, section Resets.
+keeps the mode and maps.
 
 Scan
 ----
 
 ``scan_en`` selects shift in all chains and opens all clock gates, so
-``clk_cfg`` equals ``clk_core`` while it is high. Shift runs at 100 MHz on
-all clocks. The strip has six chains (``scan_in[5:0]``,
-``scan_out[5:0]``), each on one clock.
+``clk_cfg`` equals ``clk_core`` while it is high. Shift runs at 100 MHz
+(10 ns) on all clocks. The strip has six chains (``scan_in[5:0]``,
+``scan_out[5:0]``), each on one clock. Chains 0 to 3 run through the
+tile chain of the same index in tile 0 to tile 7 and end in one return
+flop each.
 
-=======  ============  ============================================
-chain    clock         contents
-=======  ============  ============================================
-0, 1     ``clk_core``  tile chains 0 and 1, tile 0 to tile 7
-2, 3     ``clk_phy``   tile chains 2 and 3, tile 0 to tile 7
-4        ``clk_core``  the top's ``clk_core`` flops
-5        ``clk_cfg``   the top's ``clk_cfg`` flops
-=======  ============  ============================================
+.. list-table::
+   :header-rows: 1
 
-The chain lengths follow from the stitched netlist, which is part of the
-hand-off.
+   * - chain
+     - clock
+     - contents
+     - flops
+     - shift at 100 MHz (us)
+   * - 0, 1
+     - ``clk_core``
+     - tile chains 0 and 1 (3,441 flops each), eight times, and a return
+       flop
+     - 27,529
+     - 275.29
+   * - 2, 3
+     - ``clk_phy``
+     - tile chains 2 and 3 (2,760 flops each), eight times, and a return
+       flop
+     - 22,081
+     - 220.81
+   * - 4
+     - ``clk_core``
+     - the top's ``clk_core`` flops
+     - 856
+     - 8.56
+   * - 5
+     - ``clk_cfg``
+     - the top's ``clk_cfg`` flops
+     - 2,279
+     - 22.79
 
-Open items
-----------
+The lengths are those of the chain lists that stitching wrote in the
+build of 50bdf67, the strip's for chains 4 and 5 and the tile's for the
+tile chains, and they equal those of the signed-off build of 29a8002
+(Verification, section Scan shift). All chains shift at once, so a load
+takes as long as the longest chain, 27,529 cycles of 10 ns or 275.29 us.
 
-What is measured so far, and what is not yet met, is listed in the README's
-results table. Sign-off misses that are still open stand in the pending
-list with their figures.
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - limitation
+     - reason
+     - described in
+   * - A one-slot FIFO slip is not reported when the pointer crossing
+       lies in the resolution window of the synchronizer's first stage and
+       the resolution moves by one cycle against the slip at the same
+       moment. Data stay in order, and only the latency changes by one
+       slot.
+     - No detector on the synchronized pointer can tell this slip from
+       jitter. A second pointer copy that crosses half a cycle later
+       would, but it costs about 580 cells a tile, falling-edge registers
+       in the chains and a half-cycle path, and it is not in the frozen
+       RTL.
+     - Interface, section FIFO slips
+   * - A failed TSV write lane can toggle on a closed channel for two
+       ``clk_core`` cycles after the map write that marks it, while no map
+       marks it (after ``rst_cfg_n`` until the maps are written again),
+       and while ``scan_en`` is high.
+     - ``MODE.ENABLE`` gates the write valid, the die selects and the
+       command fields but not the write lanes, a mark passes three
+       registers, and the lane registers are in the chains. In the first
+       two cases the lane stays quiet if the PHY holds
+       ``phy_pcN_wr_data`` steady while ``phy_ready`` is low.
+     - Interface, section Failed TSV lanes
+   * - A map written while its channel is enabled is not verified.
+     - Software clears ``MODE.ENABLE`` first, as the reset sequence
+       requires.
+     - Verification, section What is not checked
+   * - Counter saturation at ``0xFFFF`` is not simulated.
+     - It needs 65,535 events.
+     - Verification, section What is not checked
+   * - A synchronizer stage that holds a value between old and new, and a
+       crossing slower than one period, are not simulated.
+     - Zero-delay simulation never captures a pointer in transition.
+       Both are left to the sign-off crossing check.
+     - Verification, section What is not checked
+   * - The clock trees are the tree builder's, balanced to the tiles'
+       clock pins, not the planned trunks with matched taps.
+     - The trunks, built on the same layout, reached the tile registers
+       about 50 ps later with more skew, 283 more hold buffers and
+       0.79 mW more clock power. Insertion and skew are within their
+       budgets.
+     - Specification, section Clocking
+   * - The strip holds 3,607 hold buffers, most of them on paths into the
+       tiles' ports.
+     - The tile's least delays ask for more delay than the top's short
+       wires give, and the port budgets of the two levels have not been
+       revisited.
+     - README, section Open points
+   * - One loop of wire stands on the clock net
+       ``clknet_leaf_10_clk_core``, on M1 at (126.414, 9.873) um.
+     - The router rebuilt it when the net was rerouted alone. A loop joins
+       nothing new, and sign-off's routing and LVS checks found no open
+       or short.
+     - run record "Both levels signed off from a clean checkout"
+   * - The strip's DRC deck ran on 240 of the die's 1,200 windows.
+     - Sign-off draws that many.
+     - README, section Open points
+   * - ``make strip-scan-shift`` loads every flop and shifts 256 cycles.
+     - A full serial shift of the strip takes 93 minutes. It passed once.
+     - Verification, section Scan shift
+
+Figures against their targets are listed in the README, section Targets
+and results.
