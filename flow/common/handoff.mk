@@ -102,8 +102,10 @@ $(HANDOFF)/hbm_strip/hbm_strip_workload.saif: tests/workload_sources.py tests/sc
 	$(call workload_activity,$(HANDOFF_WORKLOAD),$@)
 
 # drop at each tile instance, from both sign-off runs
-$(HANDOFF)/hbm_strip/hbm_strip_ir.txt: tests/ir_per_tile.py $(STRIP_SIGNOFF)/ir/VDD.voltage.csv \
-  $(STRIP_SIGNOFF)/ir/VSS.voltage.csv $(TILE_SIGNOFF)/ir/VDD.voltage.csv $(TILE_SIGNOFF)/ir/VSS.voltage.csv
+$(HANDOFF)/hbm_strip/hbm_strip_ir.txt: tests/ir_per_tile.py tests/ir_per_tile.tcl tests/ir_tile_grid.tcl \
+  signoff/hbm_strip.toml $(STRIP_SIGNOFF)/ir/VDD.voltage.csv $(STRIP_SIGNOFF)/ir/VSS.voltage.csv \
+  $(TILE_SIGNOFF)/ir/VDD.voltage.csv $(TILE_SIGNOFF)/ir/VSS.voltage.csv $(TILE_SIGNOFF)/report.json \
+  $(foreach run,$(STRIP_SIGNOFF) $(TILE_SIGNOFF),$(run)/layout/final.odb $(run)/power/instances.tsv)
 	@mkdir -p $(@D)
 	python3 tests/ir_per_tile.py --strip $(STRIP_SIGNOFF)/ir --tile $(TILE_SIGNOFF)/ir > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
