@@ -38,9 +38,25 @@ depth-sweep:
 # every level from a clean checkout, then the whole sign-off and the project's own checks
 SIGNOFF_JOBS ?= 4
 
-signoff: tile-gds tile-routed-views strip-gds
+# With make -j 2 the tile's run starts as soon as the tile is built, while
+# the strip is still being laid out.
+.PHONY: signoff-tile signoff-strip release release-tile release-strip
+signoff-tile: tile-gds tile-routed-views
 	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hbm_tile
+
+signoff-strip: strip-gds
 	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hbm_strip
+
+# the release bars compare the figures with the committed record: run after make signoff
+release: release-tile release-strip
+
+release-tile:
+	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_tile
+
+release-strip:
+	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_strip
+
+signoff: signoff-tile signoff-strip
 	$(MAKE) tile-clock-report strip-clock-report strip-clock-structure
 	bash tests/fifo_jitter.sh
 	bash tests/four_state.sh
