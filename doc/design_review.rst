@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan
-alone. Each finding was shown with a failing case, and the plan was changed
-as stated. Test names are runs of the top-level testbench (``+test=NAME``).
+The findings below come from a reading of the requirements and the plan
+alone, before design work. Each finding has a failing case, and the plan
+was changed as stated. Test names are runs of the top-level testbench
+(``+test=NAME``).
 
 Findings
 --------
@@ -55,8 +56,8 @@ Findings
      - ``clk_cfg`` is made by gates at the trunk taps, and each top
        register is balanced to the tile registers' arrival (tap plus the
        tile's insertion from its timing view).
-     - sign-off setup at SS and hold at FF; ``tests/flat_timing.tcl``
-       across the hierarchy (SS setup +91.1 ps, FF hold +6.7 ps);
+     - sign-off setup at SS and hold at FF, ``tests/flat_timing.tcl``
+       across the hierarchy (SS setup +91.1 ps, FF hold +6.7 ps) and
        ``tests/clock_skew_strip.tcl`` (35.5 ps for ``clk_core`` and
        36.5 ps for ``clk_phy`` across the hierarchy against 100 ps), all
        on the signed-off build of 29a8002
@@ -91,10 +92,10 @@ Findings
      - Slot pointers count in a Johnson code of 2 x ``FIFO_DEPTH`` states,
        one bit changing per step.
      - ``tests/depth_sweep.sh`` at depths 3 to 6 with random ``clk_phy``
-       phase, with the FIFO's own assertions (every pointer a valid Johnson
+       phase, with the FIFO's assertions (each pointer a valid Johnson
        code, each synchronized pointer moving one step per change unless a
-       slip is reported), since the testbench may not look inside the
-       design; the sign-off crossing check holds the synchronizer structure
+       slip is reported), because the testbench may not look inside the
+       design. The sign-off crossing check holds the synchronizer structure
    * - R7
      - The insertion split has no margin. With RVT clock buffers, the
        tile's tree, the trunk to the farthest tile and the 5% late derate
@@ -115,7 +116,7 @@ Findings
      - low
      - Corrected to at most 7 cycles. The requirement of 8 holds with one
        cycle to spare.
-     - ``workload`` and all other runs: ``FIGURE read_latency_cycles``,
+     - ``FIGURE read_latency_cycles`` of ``workload`` and all other runs,
        goal at most 8
 
 Second reading
@@ -189,9 +190,9 @@ Noted without a change
   power is reachable only with dense M8 and M9 straps. The grid's sizing
   rationale in the Specification, section Grid sizing, must show it.
 
-The review also worked through the gearbox mapping, write steering with two
+The reading also covered the gearbox mapping, write steering with two
 failures, throughput at each depth, data safety at depth 3, bursts that
 cross slot boundaries, command-to-write-data spacing, the ``clk_cfg`` to
 ``clk_core`` relation, shift mode with clock gates opened by ``scan_en``,
 pin counts against the edges, the strip outline and the capture to steered
-register cycle, and found them sound.
+register cycle, and found no fault in them.

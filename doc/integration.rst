@@ -40,17 +40,17 @@ Specification, section Grid sizing.
 The abstracts block every routing layer that the level uses over the whole
 outline (M1 to M6 for the tile, M1 to M9 for the strip), so only the pins
 are open to the top. The timing views are written from the routed
-database with the router's own extraction, one corner a session, with the
+database with the router's extraction, one corner a session, with the
 constraints read in layout mode and without driving cells, so scan arcs are
 included. They hold no clock uncertainty. Their setup and hold checks
 include the derates of the constraints, and their clock-to-output arcs do
-not, so the top's derates apply to those arcs once, as to any cell.
+not. The top's derates therefore apply to those arcs once, as to any cell.
 
-The SPEF files are those of the sign-off run. The kit's extraction rules
-have one process corner, so the three files of a level hold the same
+The SPEF files are those of the sign-off run. Because the kit's extraction
+rules have one process corner, the three files of a level hold the same
 parasitics. The SDC of each mode is written by the router from the final
 layout with that mode set. It names the reference register of every port
-budget, so it reads without the sign-off helper that the source
+budget, so it reads without the sign-off SDC procedures that the source
 constraints use.
 
 The activity comes from the testbench's ``workload`` test (seed 1, at the
@@ -84,7 +84,7 @@ Its report is in ``build/verify/check_views/report.txt``.
 
 Arcs of the reset pins are not compared, because their paths to the first
 synchronizer stage are bounded without clock latency, and neither is
-``scan_en``, which has arcs to both clocks, nor the clock pins' own arcs.
+``scan_en``, which has arcs to both clocks, nor the arcs of the clock pins.
 
 Placement and bumps
 -------------------
@@ -95,7 +95,7 @@ the bumps, so chip-level wires must not cross it.
 
 The IR figures assume that each copy sits under a checkerboard of 16 um
 VDD and VSS bumps at a 50 um pitch, 15 columns by 3 rows, centred on the
-outline, each bump feeding the M9 straps of its own net beneath it. The
+outline, each bump feeding the M9 straps of its net beneath it. The
 strip's power grid stage writes this grid, and it is the list of power
 sources in the strip's sign-off configuration.
 
@@ -117,8 +117,8 @@ copies both meet it when their corners are apart by whole multiples of
 50 um in x and in y that add up to a multiple of 100 um. Side by side in
 one row, for example, their corners can be 800 um apart, which leaves
 59.174 um between the outlines. The grid is symmetric about both centre
-lines of the strip, and all four corner bumps are VDD, so a copy
-mirrored about either axis or rotated by 180 degrees sees the same bumps,
+lines of the strip, and all four corner bumps are VDD. A copy mirrored
+about either axis or rotated by 180 degrees therefore sees the same bumps,
 and the figures below hold for it, when the same rule holds for the
 lower-left corner of its outline on the die.
 
@@ -147,12 +147,12 @@ lower-left corner of its outline on the die.
      - ``tests/ir_per_tile.py`` on the whole sign-off of 29a8002
 
 The drops are taken from a supply of 0.70 V. The tile pitch of 91.368 um
-does not match the bump pitch, so each tile instance sits at its own
+does not match the bump pitch, so each tile instance sits at a different
 offset against the bumps, and the worst instance governs. The figure of
 an instance adds the top's drop at the instance, where the strip's
-analysis draws the tile's current at one point, to the tile's own worst
-drop, and scales the sum by 1.25. It is an estimate until the strip is
-analysed with each tile's own grid.
+analysis draws the tile's current at one point, to the worst drop inside
+the tile, and scales the sum by 1.25. It is an estimate until the strip is
+analysed with the grid of each tile.
 
 A copy at any other offset, including a shift of 50 um in one direction,
 which swaps VDD and VSS, needs a new IR run. The power sources of the
@@ -166,7 +166,7 @@ tile and TSV ports on the north edge above it, with channel 0 at the west
 end, pc0 in the west half of each tile and pc1 in the east half, and the
 lanes of each half in ascending columns from west to east (Specification,
 section Tile outline). A mirrored or rotated copy keeps this order on its
-own edges, so the die's PHY and TSV wiring of that copy must follow it.
+edges, and the die's PHY and TSV wiring of that copy must follow it.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +200,10 @@ bursting back to back (Specification, section Grid sizing). Its power
 comes from the whole sign-off of 29a8002 (run record "Both levels signed
 off from a clean checkout"), averaged over 4,849 ns of the test at the
 signed-off period. Sign-off takes power at the typical corner, and its IR
-analysis uses the same supply of 0.70 V, so the current is the power
-divided by 0.70 V. VDD carries this current into a copy and VSS carries
+analysis uses the same supply of 0.70 V. The current is therefore the
+power divided by 0.70 V. VDD carries this current into a copy and VSS carries
 it back. The strip's figure counts every tile instance at the power of
-the tile's own run.
+the tile's run.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ Clocks
 clock source. ``clk_cfg`` is made inside the strip from ``clk_core``, so
 its insertion counts with ``clk_core``. Insertion is measured from the
 strip's clock pin to the registers of the latest tile, with the tile's
-own insertion taken from its timing view and with the derates of the
+insertion taken from its timing view and with the derates of the
 constraints. The Specification allows 595 ps of insertion, planned as
 295 ps to the tile's pin, 270 ps inside the tile and 30 ps of derate
 margin, and 100 ps of skew across the hierarchy (Specification, section
@@ -296,14 +296,14 @@ the build of commit 50bdf67, which has had no whole sign-off. In that
 build at SS, ``clk_core`` reaches the tile pins after 234.5 to 252.5 ps
 and the tile registers 165.8 to 167.6 ps later, and ``clk_phy`` after
 251.2 to 263.7 ps and 180.5 to 182.1 ps. The figures of the layout that
-is handed off will be those of its own whole sign-off.
+is handed off will be those of its whole sign-off.
 
 The strip's port budgets count from the clock's mean arrival at the
 strip's registers, and the timing views carry the strip's insertion. The
 PHY's clock path to its registers on the ``phy_`` ports must therefore be
 matched to its path to the strip's ``clk_phy`` pin plus the strip's
-insertion of ``clk_phy``, at SS and at FF. The same holds for the die's registers on
-the ``tsv_`` ports and ``clk_core``. A die register clocked later than the
+insertion of ``clk_phy``, at SS and at FF. The same holds for the die's
+registers on the ``tsv_`` ports and ``clk_core``. A die register clocked later than the
 strip's registers loses the difference from the setup of its paths into
 the strip and from the hold of its paths out of it. Clocked earlier, it
 loses it from the hold of its paths in, where the least delay of 0 ps
@@ -451,9 +451,9 @@ edge 1 being the first after the reference, for an enabled channel
 In zero-delay simulation the rise comes at the earliest edge at every
 ``clk_phy`` phase of the testbench's reset, ``phase`` and ``slip`` runs.
 The latest edge allows each clock crossing on the way to resolve one
-cycle late. A reset that falls while a read burst is crossing
-may cut it after half A has reached the PHY. Every other burst arrives
-whole and in order.
+cycle late. A reset that falls while a read burst is crossing may cut it
+after half A has reached the PHY. All other bursts arrive whole and in
+order.
 
 ``MODE.ENABLE`` must be cleared before a map is changed. After
 ``rst_cfg_n`` the maps are at their reset value and ``MODE.ENABLE`` is
@@ -547,7 +547,7 @@ Known limitations
      - Verification, section What is not checked
    * - A synchronizer stage that holds a value between old and new, and a
        crossing slower than one period, are not simulated.
-     - Zero-delay simulation never captures a pointer in transition.
+     - Zero-delay simulation does not capture a pointer in transition.
        Both are left to the sign-off crossing check.
      - Verification, section What is not checked
    * - The clock trees are the tree builder's, balanced to the tiles'

@@ -1,9 +1,9 @@
 Interface
 =========
 
-This is what a user of ``hbm_strip`` and of its tile ``hbm_tile`` sees at
-the ports and registers. Widths, field positions and rules here are the
-ones that the testbench and the reference model check against.
+``hbm_strip`` and its tile ``hbm_tile`` present the ports and registers
+below to their users. The testbench and the reference model check against
+these widths, field positions and rules.
 
 Clocks and resets
 -----------------
@@ -31,7 +31,7 @@ Clocks and resets
      - active-low reset of the configuration logic (``hbm_strip`` only)
    * - ``cfg_phase``
      - out
-     - registered on ``clk_core``; high in the ``clk_core`` cycle that ends
+     - registered on ``clk_core``, high in the ``clk_core`` cycle that ends
        with a ``clk_cfg`` rising edge (``hbm_strip`` only)
 
 ``clk_cfg`` (531.25 MHz) is made inside ``hbm_strip`` from ``clk_core`` by
@@ -39,14 +39,14 @@ clock gates that pass every second pulse. An AXI4-Lite master that runs on
 ``clk_core`` samples and changes the ``s_axil_`` signals only at a
 ``clk_core`` edge that ends a cycle in which ``cfg_phase`` is high.
 
-Every reset pin must stay low for at least four ``clk_core`` cycles, so that
+Each reset pin must stay low for at least four ``clk_core`` cycles, so that
 both clocks sample it. A reset that falls while a read burst is crossing may
-cut it after half A has reached the PHY; every other burst arrives whole and
-in order. Inside the tile each pin is synchronized separately
-into both clocks through synchronizers of equal depth, and each synchronized
-reset is stretched to at least eight cycles of its clock after the pin
-rises. A retiming FIFO is held in reset while either pin's synchronized copy
-is active in its own clock.
+cut it after half A has reached the PHY. All other bursts arrive whole and
+in order. Inside the tile each pin is synchronized separately into both
+clocks through synchronizers of equal depth, and each synchronized reset is
+stretched to at least eight cycles of its clock after the pin rises. A
+retiming FIFO is held in reset while either pin's synchronized copy is
+active in its clock.
 
 Scan
 ----
@@ -59,7 +59,7 @@ Scan
      - description
    * - ``scan_en``
      - both
-     - scan enable; 1 shifts every chain and opens every clock gate
+     - scan enable (1 shifts all chains and opens all clock gates)
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``hbm_tile``
      - chains 0 and 1 hold ``clk_core`` flops, chains 2 and 3 ``clk_phy`` flops
@@ -67,7 +67,7 @@ Scan
      - ``hbm_strip``
      - chains 0 to 3 run through tile 0 to tile 7 in order and end in one
        return flop each near the ports (on ``clk_core`` for chains 0 and 1,
-       on ``clk_phy`` for chains 2 and 3); chain 4 holds the top's
+       on ``clk_phy`` for chains 2 and 3). Chain 4 holds the top's
        ``clk_core`` flops and chain 5 its ``clk_cfg`` flops
 
 Chains are stitched after placement. Before stitching, ``scan_out`` is
@@ -175,7 +175,7 @@ Tile ports
      - in
      - 1
      - ``clk_core``
-     - read strobe: the read lanes hold a half
+     - read strobe (the read lanes hold a half)
    * - ``tsv_pcN_rd_first``
      - in
      - 1
@@ -200,17 +200,18 @@ Tile ports
      - out
      - 2
      - ``clk_core``
-     - one-cycle event per pseudo-channel: a command word failed parity
+     - one-cycle event per pseudo-channel for a command word that failed
+       parity
    * - ``cfg_err_wr_slip``
      - out
      - 2
      - ``clk_core``
-     - one-cycle event per pseudo-channel: the write FIFO slipped
+     - one-cycle event per pseudo-channel for a write FIFO slip
    * - ``cfg_err_rd_slip``
      - out
      - 2
      - ``clk_core``
-     - one-cycle event per pseudo-channel: the read FIFO slipped
+     - one-cycle event per pseudo-channel for a read FIFO slip
 
 Strip ports
 -----------
@@ -218,8 +219,8 @@ Strip ports
 Each tile port of the ``phy_`` and ``tsv_`` groups appears at the top once
 per channel ``C`` (0 to 7) as ``phy_chC_...`` or ``tsv_chC_...`` with the
 tile's suffix, for example ``phy_ch3_pc1_wr_data``, ``phy_ch3_ready`` and
-``tsv_ch0_pc0_row_sel``. Each passes
-through one buffer between the port and the tile. ``cfg_`` tile ports are
+``tsv_ch0_pc0_row_sel``. Each passes through one buffer between the port
+and the tile. ``cfg_`` tile ports are
 driven by the channel registers and do not reach the top.
 
 .. list-table::
@@ -279,16 +280,17 @@ All ``s_axil_`` ports are timed on ``clk_cfg``.
 Data layout
 -----------
 
-A BL8 burst of a pseudo-channel is two halves in consecutive cycles: half A
+A BL8 burst of a pseudo-channel is two halves in consecutive cycles. Half A
 holds beats 0 to 3 and half B beats 4 to 7. Lanes 0 to 31 are DQ and lanes
-32 to 35 ECC. On the PHY ports a half is lane-major: bit ``4 * lane + beat``
-is lane ``lane`` in beat ``beat`` of the half. On the TSV side a half is
-beat-major: group ``g`` carries beat ``g`` of the half, and data lane ``i``
-of group ``g`` is PHY bit ``4 * i + g``. TSV lane ``j`` (0 to 37) of group
-``g`` is bit ``38 * g + j`` of ``tsv_pcN_wr_lane`` or ``tsv_pcN_rd_lane``.
+32 to 35 ECC. On the PHY ports a half is lane-major, and bit
+``4 * lane + beat`` is lane ``lane`` in beat ``beat`` of the half. On the
+TSV side a half is beat-major. Group ``g`` carries beat ``g`` of the half,
+and data lane ``i`` of group ``g`` is PHY bit ``4 * i + g``. TSV lane ``j``
+(0 to 37) of group ``g`` is bit ``38 * g + j`` of ``tsv_pcN_wr_lane`` or
+``tsv_pcN_rd_lane``.
 
-Each half keeps its own valid bit through the tile, so the cycle spacing of
-write halves and commands on the TSV side is exactly that on the PHY side.
+Each half keeps its valid bit through the tile, and the cycle spacing of
+write halves and commands on the TSV side equals that on the PHY side.
 On the read side ``tsv_pcN_rd_first`` marks half A, and travels with the
 half to ``phy_pcN_rd_first``.
 
@@ -355,7 +357,7 @@ Repair maps
 Each 38-lane group of each direction of each pseudo-channel has two 6-bit
 failed-lane positions. A position of 38 or more means none, and so does a
 second position equal to the first. The tile sorts the two into
-``p_lo < p_hi``; a missing position counts as 63.
+``p_lo < p_hi``, and a missing position counts as 63.
 
 On writes, TSV lane ``j`` carries data lane ``j - k(j)`` with
 ``k(j) = [j >= p_lo] + [j >= p_hi]``. A failed lane, and a lane whose
@@ -376,8 +378,8 @@ A write TSV lane that the tile's map marks failed is driven low in every
 ``clk_core`` cycle, with ``MODE.ENABLE`` low or high and in reset, because
 the tile clears all three of its source selects. ``MODE.ENABLE`` gates
 ``tsv_pcN_wr_valid``, the die selects and the command fields but not the
-write lanes, so every other write lane carries the write FIFO's output in
-every cycle, valid or not. A failed read TSV lane is captured but taken by
+write lanes, so all other write lanes carry the write FIFO's output in each
+cycle, valid or not. A failed read TSV lane is captured but taken by
 no data lane.
 
 A mark takes effect on the third ``clk_core`` edge after ``MAPk`` changes,
@@ -405,10 +407,10 @@ are carried out in the order of their address handshakes, so a read whose
 ``AR`` follows a pending ``AW`` waits for that write's ``W``. ``AW`` and
 ``W`` may arrive in either order. ``awready`` and ``wready`` stay low from
 their handshake until the ``B`` handshake, and ``arready`` from its
-handshake until the ``R`` handshake. Every access, mapped or not, answers
+handshake until the ``R`` handshake. Each access, mapped or not, answers
 18 ``clk_cfg`` cycles after its address handshake (and its ``W``) with a
 free response channel. Address bits 1:0 are ignored. Channel ``C`` has its
-registers at ``0x40 * C`` plus the offset below; addresses from ``0x200``
+registers at ``0x40 * C`` plus the offset below. Addresses from ``0x200``
 up, and offsets not listed, are unmapped.
 
 .. list-table::
@@ -423,8 +425,8 @@ up, and offsets not listed, are unmapped.
      - ``MODE``
      - RW
      - ``0x00000002``
-     - bit 0 ``ENABLE``: maps are loaded and the channel's ports are open;
-       bit 1 ``PARITY_CHECK``; other bits read 0
+     - bit 0 ``ENABLE`` (maps are loaded and the channel's ports are open),
+       bit 1 ``PARITY_CHECK``, other bits read 0
    * - ``0x04`` to ``0x18``
      - ``MAP0`` to ``MAP5``
      - RW
@@ -447,8 +449,8 @@ up, and offsets not listed, are unmapped.
      - as ``PARITY_COUNT``, for read FIFO slips
 
 A write to a RW register changes only the bytes whose strobe is set, so
-``MODE`` changes only when ``wstrb[0]`` is set. A
-write to a count register clears the pseudo-channel 0 counter if
+``MODE`` changes only when ``wstrb[0]`` is set. A write to a count register
+clears the pseudo-channel 0 counter if
 ``wstrb[1:0]`` is not zero and the pseudo-channel 1 counter if
 ``wstrb[3:2]`` is not zero. An unmapped access has no effect, a write
 answers SLVERR and a read answers SLVERR with data 0. Counters are 16 bits,
@@ -463,35 +465,35 @@ Requests that meet
    * - case
      - outcome
    * - write and read address handshakes in the same ``clk_cfg`` cycle
-     - the write is carried out first; a read of the same register returns
-       the new value
+     - the write is carried out first, and a read of the same register
+       returns the new value
    * - counter clear and an error event on the same ``clk_core`` edge
-     - the clear acts on exactly one ``clk_core`` edge, the one that
-       coincides with a ``clk_cfg`` edge; an event counted on that edge is
-       kept after the clear, so the counter reads 1, and no event is lost
-       or counted twice
+     - the clear acts on a single ``clk_core`` edge, the one that
+       coincides with a ``clk_cfg`` edge. An event counted on that edge is
+       kept after the clear, and the counter reads 1. No event is lost or
+       counted twice
    * - counter read while events arrive
      - the value is taken on one ``clk_core`` edge that coincides with a
-       ``clk_cfg`` edge. It includes every event counted before that edge;
-       an event counted on that edge shows in the next read. The top
+       ``clk_cfg`` edge. It includes every event counted before that edge,
+       and an event counted on that edge shows in the next read. The top
        registers each tile event once before it counts it.
    * - ``MAPk`` written while the channel is enabled
      - halves steered from the third ``clk_core`` edge after the register
        changes use the new map, because the tile registers the map and then
-       its per-lane selects; halves in the steering stage before then
-       may use either map. Software clears ``MODE.ENABLE`` before it
+       its per-lane selects. Halves in the steering stage before then may
+       use either map. Software clears ``MODE.ENABLE`` before it
        changes a map.
    * - ``MODE.ENABLE`` cleared during traffic
-     - counting from the ``clk_core`` edge at which the register changes
-       (no later than the edge that raises ``bvalid``), from the second
-       ``clk_core`` edge on, commands and write halves
-       leave the TSV side with selects and valid low, and read halves are
-       discarded; ``phy_ready`` falls within five ``clk_phy`` cycles.
+     - from the second ``clk_core`` edge after the register changes (it
+       changes no later than the edge that raises ``bvalid``), commands and
+       write halves leave the TSV side with selects and valid low, and read
+       halves are discarded. ``phy_ready`` falls within five ``clk_phy``
+       cycles.
        Halves captured before the second edge still reach the PHY, so a
        burst cut by the close can deliver a lone half. Only a reset makes
        the tile discard read halves up to the next half marked first.
    * - command or write half while ``phy_ready`` is low
-     - discarded; the PHY starts commands and write data only while
+     - discarded. The PHY starts commands and write data only while
        ``phy_ready`` is high
 
 Resets
@@ -505,11 +507,12 @@ Resets
    * - ``rst_core_n`` alone
      - every tile holds both FIFOs of each pseudo-channel in reset, drives
        its TSV selects and write valid low and its PHY read valid low, and
-       lowers ``phy_ready``; all write and read halves and commands in
+       lowers ``phy_ready``. All write and read halves and commands in
        flight in the tile are lost. The top clears its error counters.
        Mode and maps are kept.
    * - ``rst_phy_n`` alone
-     - the same in every tile; the top's counters, mode and maps are kept
+     - the same in every tile, and the top's counters, mode and maps are
+       kept
    * - ``rst_cfg_n`` alone
      - the AXI slave drops its outstanding accesses without a response,
        ``MODE`` and ``MAPk`` return to their reset values and the counters
@@ -562,7 +565,7 @@ is registered at edge 20. The read FIFO's reader runs from edge 16 or 17,
 depending on the phase. A ``MODE`` write reaches slice ``C`` ``2 + C``
 ``clk_cfg`` edges after the edge that takes it, and the tile registers the
 enable once and synchronizes it into ``clk_phy`` through two flops. In
-zero-delay simulation the rise comes exactly at the earliest edge at every
+zero-delay simulation the rise comes at the earliest edge at every
 ``clk_phy`` phase of the runs ``reset_core``, ``reset_phy``, ``reset_cfg``,
 ``phase`` and ``slip``. Each crossing on the path can resolve one cycle late
 in silicon, three crossings after a pin and one after a write, which gives
@@ -570,7 +573,7 @@ the latest edges.
 
 The core side of every tile stays in reset for the first 12 ``clk_core``
 edges after either pin rises, so TSV read halves presented at those edges
-are never captured and never reach the PHY.
+are not captured and do not reach the PHY.
 
 FIFO slips
 ----------
@@ -579,7 +582,7 @@ A retiming FIFO latches the distance between the synchronized write pointer
 and its read pointer, in slots, when its reader starts. It reports a slip
 when the distance differs from the latched value in two consecutive reader
 cycles, and then latches the new distance. One cycle of synchronizer
-jitter is never reported. A slip of two slots or more reports at least
+jitter is not reported. A slip of two slots or more reports at least
 one event, and one event for each slot of change, so a clock that stops for
 four cycles counts one or two events. Parity events are not gated by
 ``MODE.ENABLE``, but words are taken only while ``phy_ready`` is high, so
@@ -592,11 +595,12 @@ pointer then moves by one cycle where the writer moved by two, and the
 distance differs from the latched value in every second cycle only. No
 detector that watches the synchronized pointer can tell this slip from
 jitter. The latched distance comes from a crossing that may itself have
-resolved one cycle late, so a distance that is one cycle off is either a
+resolved one cycle late. A distance that is one cycle off is then either a
 slip whose crossing now resolves early or an unchanged distance whose
-crossing now resolves late. The reader sees the same pointer in every cycle
-in both cases, and both deliver every half in order without a gap, so the
-data do not tell them apart either. Only the latency differs, by one slot,
+crossing now resolves late. The reader sees the same pointer in each cycle
+in both cases, and both deliver every half in order without a gap. The
+data therefore do not tell them apart either. Only the latency differs, by one
+slot,
 and the reader has no view of it. Telling the two apart takes a second
 copy of the write pointer that crosses half a cycle after the first. That
 copy was tried on a copy of the RTL with the jitter check below, where it
@@ -622,5 +626,6 @@ Throughput and latency
 Each pseudo-channel moves one BL8 burst every two cycles in each direction,
 reads and writes back to back. Read latency, from the ``clk_core`` edge that
 loads half A into the TSV capture register to the ``clk_phy`` edge that
-loads it into the PHY output register, is at most 8 cycles. The design's bound is 7 cycles, and the latency
-is 5 to 6 cycles with a fast pointer crossing.
+loads it into the PHY output register, is at most 8 cycles. The design's
+bound is 7 cycles, and the latency is 5 to 6 cycles with a fast pointer
+crossing.

@@ -7,12 +7,11 @@ twice on the die. Each channel is served by one instance of the hardened
 tile ``hbm_tile``, and the eight tiles sit in one row under the top logic,
 which holds the AXI4-Lite registers, the configuration clock divider and the
 distribution of clocks, resets and scan. The process is ASAP7 and the main
-clock runs at 1.0625 GHz. Every storage element is a flip-flop, and there
-are no macros.
+clock runs at 1.0625 GHz. All storage is in flip-flops, and there are no
+macros.
 
 Ports, data layout, command words, registers and the effect of each reset
-are given in the Interface document. This document gives the design behind
-them.
+are given in the Interface document.
 
 Levels
 ------
@@ -49,20 +48,19 @@ mode       ``scan_en``  clocks                  clock gates
 ``shift``  1            every clock at 10 ns    open through the test enable (``scan_en``)
 =========  ===========  ======================  ==========================================
 
-The divider's gates are opened by ``scan_en`` like the others, so
-``clk_cfg`` equals ``clk_core`` during shift.
+``scan_en`` opens the divider's gates like the others, and ``clk_cfg``
+then equals ``clk_core`` during shift.
 
 ``clk_core`` and ``clk_phy`` meet only inside the tile, in the retiming
-FIFOs and in the event synchronizers. Every control signal crosses through
+FIFOs and in the event synchronizers. Each control signal crosses through
 a two-flop synchronizer, and FIFO data is read only after the pointer of
-its slot has crossed. Every crossing is bounded by a maximum delay of one
-``clk_core`` period.
-The asynchronous reset pins are bounded the same way. Paths between
+its slot has crossed. Each crossing is bounded by a maximum delay of one
+``clk_core`` period, and so are the asynchronous reset pins. Paths between
 ``clk_cfg`` and ``clk_core`` are synchronous and are timed in one
 ``clk_core`` cycle, which is the tightest relation between the two clocks.
 No multicycle path is used.
 
-Strip port delays are the specification's:
+The strip's port delays are those of the specification.
 
 ===============  ============  ===============================================
 ports            clock         input and output delay
@@ -80,12 +78,12 @@ The divider at the west end is a phase register on ``clk_core`` that
 toggles every cycle. It enables the ``clk_cfg`` clock gate of the AXI4-Lite
 slave, and a second register beside it drives ``cfg_phase``. Each channel
 slice keeps a copy of the phase, registered from its western neighbour's
-copy and inverted, so the copy equals the divider's phase in every cycle
-in which the slice is out of reset. An assertion checks this. The slice
-drives its own ``clk_cfg`` gate and its counter clears from the copy, so
-every enable path stays within one slice (about 80 um) instead of running
-up to 550 um from the divider. Each gate passes every second ``clk_core``
-pulse.
+copy and inverted. The copy therefore equals the divider's phase in each
+cycle in which the slice is out of reset, and an assertion checks this.
+The slice drives its ``clk_cfg`` gate and its counter clears from the copy,
+which keeps each enable path within one slice (about 80 um) instead of
+running up to 550 um from the divider. Each gate passes every second
+``clk_core`` pulse.
 
 While the configuration reset is active the gates are held open, and
 ``clk_cfg`` runs at the ``clk_core`` rate so that the configuration flops
@@ -93,7 +91,7 @@ receive clock edges for their synchronous reset. The divider's phase and
 ``cfg_phase`` are held low in reset.
 
 A signal launched on ``clk_cfg`` stays valid for two ``clk_core`` cycles.
-Every strobe from ``clk_cfg`` logic into ``clk_core`` logic (a counter
+Each strobe from ``clk_cfg`` logic into ``clk_core`` logic (a counter
 clear, a read snapshot, a map load) is therefore qualified by the divider
 phase, and acts on one ``clk_core`` edge, the one that coincides with a
 ``clk_cfg`` edge.
@@ -167,7 +165,7 @@ split further. In tile-level simulation the latency is 5.0 to 5.86
 Retiming FIFOs
 ~~~~~~~~~~~~~~
 
-Both clocks have the same frequency, so each FIFO is free-running. The
+Because both clocks have the same frequency, each FIFO is free-running. The
 writer fills one slot every two cycles whether or not the slot holds valid
 data, and the reader, once started, empties one slot every two cycles. The
 cycle spacing of halves and commands is therefore kept through the FIFO,
@@ -191,12 +189,12 @@ complete slot, and from then on reads one slot every two cycles without
 looking at the pointers for data. Its steps therefore fall on the same
 cycle of the slot as the synchronized write pointer's. It latches the
 pointer distance that it sees at start, held as the write pointer expected
-at its own read pointer, and compares the synchronized write pointer with
-it in each cycle. A slip is reported on ``cfg_err_wr_slip`` or
+at its read pointer, and compares the synchronized write pointer with it in
+each cycle. A slip is reported on ``cfg_err_wr_slip`` or
 ``cfg_err_rd_slip`` when the two differ in two consecutive reader cycles.
 The reader then latches the new distance, so each new distance that holds
-for two cycles is reported once. The read FIFO's slip is raised in ``clk_phy`` and passes an
-event synchronizer into ``clk_core``.
+for two cycles is reported once. The read FIFO's slip is raised in
+``clk_phy`` and passes an event synchronizer into ``clk_core``.
 
 =============================================  ================================
 event                                          events from the FIFO
@@ -212,9 +210,9 @@ stopped reader clock makes the synchronized pointer jump by both slots at
 once. A one-slot slip is missed only when the crossing lies within a cycle
 of a synchronizer edge and the synchronizer's resolution moves by one cycle
 together with the slip, because the distance then differs from the latched
-value in every second cycle only, as with jitter. An assertion in the reader checks that the
-synchronized pointer moves one step at each change, or else that a slip is
-reported within three cycles.
+value in every second cycle only, as with jitter. An assertion in the
+reader checks that the synchronized pointer moves one step at each change,
+or else that a slip is reported within three cycles.
 
 An absolute test such as "within one slot of full" would fire on every slot
 in normal traffic, because the synchronizer lag alone makes the FIFO look
@@ -227,8 +225,7 @@ Each 36-lane group has 38 TSV lanes, two of them spare. The group has a
 repair map of two 6-bit failed-lane positions in each direction. The rules
 are written with the two sorted into ``p_lo < p_hi``, where a position of
 38 or more, or a repeat of the other, counts as 63 (no failure). The
-packing of the 192 map bits is given in the Interface document, section
-Repair maps.
+packing of the 192 map bits is given in Interface, section Repair maps.
 
 On writes, TSV lane ``j`` carries data lane ``j - k(j)`` with
 ``k(j) = [j >= p_lo] + [j >= p_hi]``. Failed lanes are driven low, and so
@@ -255,30 +252,30 @@ The tile does not sort the positions. With the stored positions ``a`` and
 ``b``, it counts ``k(j) = [j >= a] + [j >= b and b != a]`` on writes and
 marks lane ``j`` failed when it equals either position. On reads it takes
 ``[i >= p_lo]`` as ``[i >= a or i >= b]`` and ``[i + 1 >= p_hi]`` as
-``[i + 1 >= a and i + 1 >= b and b != a]``. A position of 38 or more never
-compares at or below a lane, so only a repeat needs a test of its own. An
+``[i + 1 >= a and i + 1 >= b and b != a]``. A position of 38 or more lies
+above all lanes, so only a repeat needs a separate test. An
 exhaustive comparison over all 4,096 position pairs shows these forms equal
 to the sorted rule.
 
 The tile registers its ``cfg_`` inputs in ``clk_core`` and registers the
-per-lane selects decoded from those flops, so a lane's steering is a mux of
-three inputs with a registered select.
+per-lane selects decoded from those flops. A lane's steering is then a mux
+of three inputs with a registered select.
 
 Gearbox
 ~~~~~~~
 
 On the PHY ports a half is lane-major, with bit ``4 * lane + beat``. On the
-TSV side it is beat-major: group ``g`` carries beat ``g``, and data lane
+TSV side it is beat-major. Group ``g`` carries beat ``g``, and data lane
 ``i`` of group ``g`` is PHY bit ``4 * i + g``. Both gearboxes are fixed
 wiring. PHY lane ``i`` and TSV lane ``i`` of all four groups share one pin
-column (see Tile outline), so the transposition stays within the column.
+column (see Tile outline), and the transposition stays within the column.
 
 Command path
 ~~~~~~~~~~~~
 
 Each ``clk_phy`` cycle carries at most one row and one column command for
-the channel. The word formats are given in the Interface document, section
-Command words. Decode checks even parity over the whole word, and routes
+the channel. The word formats are given in Interface, section Command
+words. Decode checks even parity over the whole word, and routes
 the word by its pseudo-channel bit. The fields cross the write FIFO in the
 slot of their cycle, so each command leaves on the TSV side in the cycle
 that matches its PHY cycle. There the 2-bit stack ID is decoded to four
@@ -288,9 +285,9 @@ when write valid is low.
 
 With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped and the
 pseudo-channel that it names reports one ``cfg_err_parity`` event for the
-cycle. The flag crosses the FIFO with the slot, so the event is raised on
-``clk_core``. It is not gated by ``MODE.ENABLE``, so a word taken just
-before a close still reports its event. Words that arrive while
+cycle. The flag crosses the FIFO with the slot, and the event is raised on
+``clk_core``. It is not gated by ``MODE.ENABLE``, which lets a word taken
+just before a close still report its event. Words that arrive while
 ``phy_ready`` is low are dropped before the check.
 
 Configuration
@@ -303,7 +300,7 @@ valid are low, read halves are discarded, and ``phy_ready`` is low. The
 FIFOs keep running. A configuration reset returns the maps to "no failure"
 and clears ``MODE.ENABLE``, so no half or command goes out with its valid
 or select set until the maps are loaded again. The write lanes are not
-cleared meanwhile, so a failed TSV can still toggle.
+cleared meanwhile, and a failed TSV can still toggle.
 
 The tile registers ``cfg_enable`` on ``clk_core``. From the second
 ``clk_core`` edge after the register changes, the TSV write registers send
@@ -312,16 +309,16 @@ captured before that edge still reach the PHY. The registered bit passes a
 two-flop synchronizer into ``clk_phy`` ahead of the ``phy_ready`` register,
 so ``phy_ready`` falls on the fourth ``clk_phy`` edge after the change, or
 on the fifth when the synchronizer resolves late. This is within the five
-cycles of the Interface document, section Requests that meet, which also
-gives the timing of a map change.
+cycles given in Interface, section Requests that meet, which also gives the
+timing of a map change.
 
 Resets
 ~~~~~~
 
-The tile has ``rst_core_n`` and ``rst_phy_n``. ASAP7's scan flops have no
-asynchronous reset, so flops reset synchronously and data registers carry
-no reset. The effect of each reset alone, and what is lost in flight, is
-given in the Interface document, section Resets.
+The tile has ``rst_core_n`` and ``rst_phy_n``. Because ASAP7's scan flops
+have no asynchronous reset, flops reset synchronously, and data registers
+carry no reset. The effect of each reset alone, and what is lost in flight, is
+given in Interface, section Resets.
 
 Each reset pin is synchronized separately into both clocks, through
 synchronizers of equal depth, and each synchronized copy is stretched to at
@@ -333,8 +330,8 @@ a two-cycle slot together. A pin must stay low for at least four
 ``clk_core`` cycles, so that both clocks sample it.
 
 A retiming FIFO is held in reset while either pin's synchronized copy is
-active in its own clock, so both sides of it enter and leave reset nearly
-together. The reader clears its output flags in reset. After reset it
+active in its clock, and both sides of it therefore enter and leave reset
+nearly together. The reader clears its output flags in reset. After reset it
 starts from the synchronized write pointer, not from slot 0, so it does
 not trail a running writer by extra cycles, and it starts only once the
 writer has completed a slot.
@@ -342,15 +339,16 @@ writer has completed a slot.
 A reset in mid-traffic can leave half B of a burst at the head of the read
 FIFO. The first-half marker travels with each half from ``tsv_pcN_rd_first``
 to ``phy_pcN_rd_first``, and after a reset the PHY side discards halves
-until the first half marked first, so no burst is delivered from the wrong
-pair of halves. Only a reset re-arms this discard. Closing and reopening
-the channel does not, so a burst cut by a close can deliver a lone half.
+until the first half marked first. No burst is then delivered from the
+wrong pair of halves. Only a reset re-arms this discard. Closing and reopening
+the channel does not, and a burst cut by a close can deliver a lone half.
 ``phy_pcN_rd_first`` is low whenever ``phy_pcN_rd_valid`` is low.
 
 The PHY port cannot refuse a transfer. The tile therefore drives
 ``phy_ready``, which is high only while both FIFOs of both pseudo-channels
 run and ``MODE.ENABLE`` is set, and the PHY starts commands and write data
-only while it is high, so it sends no command that the tile would drop.
+only while it is high. It therefore sends no command that the tile would
+drop.
 
 Top
 ---
@@ -386,11 +384,11 @@ The register bus is folded and has a fixed latency. A request runs east
 through one stage in each of the eight slices, turns at the east end and
 returns west through the same slices. A slice acts on a write as the
 request enters its stage, and a read picks up its data there on the way
-east. Every access therefore answers 18 ``clk_cfg`` cycles after its
-handshake (for a write, the later of ``AW`` and ``W``): one cycle to send,
-eight stages each way and one for the response register. Unmapped accesses travel the bus as well, so the
-answers keep their order, and the slave answers them with SLVERR and read
-data 0.
+east. Each access therefore answers 18 ``clk_cfg`` cycles after its
+handshake (for a write, the later of ``AW`` and ``W``). These are one cycle
+to send, eight stages each way and one for the response register.
+Unmapped accesses travel the bus as well, which keeps the answers in order,
+and the slave answers them with SLVERR and read data 0.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -408,7 +406,7 @@ Reset distribution
 
 The top synchronizes ``rst_cfg_n`` and ``rst_core_n`` into ``clk_core``
 with the same stretch as the tile. It passes ``rst_core_n`` and
-``rst_phy_n`` to the tiles unchanged, because every tile synchronizes both
+``rst_phy_n`` to the tiles unchanged, because each tile synchronizes both
 pins itself. The synchronized configuration and core resets each pass one
 register per slice, beside the phase copy, so slice ``C`` enters and
 leaves reset ``C + 1`` ``clk_core`` cycles after the west end. A slice
@@ -433,7 +431,7 @@ chain    clock         contents
 5        ``clk_cfg``   the top's ``clk_cfg`` flops
 =======  ============  ============================================
 
-A chain holds flops of one clock only, so no shift path crosses between
+A chain holds flops of one clock only, and no shift path crosses between
 clocks. Shift runs at 100 MHz. Chains are stitched by location after a
 first placement.
 
@@ -451,9 +449,9 @@ is 1.35 x 0.27 um, a two-input gate about 0.22 x 0.27 um):
   core area = 25,000 x 0.17 / 0.54 = 7,870 um\ :sup:`2`
 
 At a width to height ratio of 1:1.7 this is about 68 x 116 um. The tile is
-resized from the first synthesis with the measured cell area: half of its
-24,577 cells are scan flops, so its cell area is 5,703 um\ :sup:`2` and the
-core at 54% is 79.218 x 134.730 um. With a core margin of 1.08 um on each
+resized from the first synthesis with the measured cell area. Half of its
+24,577 cells are scan flops, which gives a cell area of 5,703 um\ :sup:`2`,
+and the core at 54% is 79.218 x 134.730 um. With a core margin of 1.08 um on each
 side the tile is 81.378 x 136.890 um. It routes signals on M2 to M6.
 
 Pc0 fills the west half and pc1 the east half. Each half has 38 lane
@@ -466,10 +464,11 @@ lie along the south edge, the retiming FIFOs in the middle and the steering
 and TSV registers along the north edge, so each direction flows straight
 between its two edges. Control and command pins sit next to the centre
 line. Placement holds only the PHY port registers along the south edge and
-the TSV port registers along the north edge; holding the FIFOs and the
+the TSV port registers along the north edge. Holding the FIFOs and the
 steering in bands as well overflowed global routing near the north edge,
-so the placer arranges the rest (the read FIFO lies in the southern half
-and the write FIFO in the northern half of each pseudo-channel).
+and the placer therefore arranges the rest (the read FIFO lies in the
+southern half and the write FIFO in the northern half of each
+pseudo-channel).
 
 =============  ===============================  ====  =================================
 edge           ports                            pins  placement
@@ -484,8 +483,8 @@ Each pseudo-channel has 349 TSV pins (152 write lanes, write valid, 21 + 4
 row and 13 + 4 column command bits, 152 read lanes, read strobe and first
 marker) and 291 PHY pins (144 + 1 in, 144 + 1 + 1 out). The channel adds 44
 command pins and ``phy_ready`` on the south edge. The north edge is the
-densest: 698 pins over 68 um is about one pin in every third M3 track
-(36 nm pitch). The west edge holds 192 map, 2 mode and 6 event pins, 9 scan
+densest, with 698 pins over 68 um, or about one pin in every third M3
+track (36 nm pitch). The west edge holds 192 map, 2 mode and 6 event pins, 9 scan
 pins and 2 reset pins, which take about 21 um at two M4 tracks (96 nm)
 apart, in the lowest part of the edge, next to the clock pins.
 
@@ -506,7 +505,7 @@ with the read steering in blocks along its northern side, at 30 to 60 um.
 The write FIFO fills the northern half from about 63 to 124 um, and the
 write steering lies in blocks inside it at 85 to 130 um, below the TSV
 write registers. The write data stage is a row at about 53 to 63 um between
-the two FIFOs. The two directions therefore cross in the middle: write
+the two FIFOs. The two directions therefore cross in the middle. Write
 halves pass the read FIFO on their way up to the write data stage, and read
 lanes pass the write FIFO on their way down to the read steering. The
 command path runs along the centre line, with the decoded fields at 52 to
@@ -583,12 +582,12 @@ their tile's clock pin. They keep the smallest gate cell, because the
 larger gates' clock pins are made of many pieces of M1, and the router once
 closed a loop through such a pin.
 
-The planned structure was built as well, by script, and compared on the
-same layout: one trunk a clock that runs to the middle of the band and
-splits in halves three times, so that every tile's tap has the same cells
-and the same length of wire, with the ``clk_cfg`` gates fed from the
-``clk_core`` taps through delay cells and the tree builder used only below
-each tap. Its taps were matched to within 5 ps, and a top register shared
+The planned structure was also built by script and compared on the same
+layout. It has one trunk per clock that runs to the middle of the band and
+splits in halves three times, so that each tile's tap has the same cells
+and the same length of wire. The ``clk_cfg`` gates are fed from the
+``clk_core`` taps through delay cells, and the tree builder is used only
+below each tap. Its taps were matched to within 5 ps, and a top register shared
 its clock path with its tile's registers down to the tap, which gave the
 hold paths on the ``cfg_`` ports about 8 ps more common path credit at the
 fast corner. It reached the tile registers about 50 ps later, with more
@@ -635,8 +634,8 @@ top       M7 vertical                     straps joined to the tiles' M6 pins
 top       M8 horizontal, M9 vertical      straps, M9 under the bumps
 ========  ==============================  ====================================
 
-The tile pitch does not match the bump pitch, so each tile sits at a
-different offset against the bumps. Every instance is analysed, and the
+Because the tile pitch does not match the bump pitch, each tile sits at a
+different offset against the bumps. Each instance is analysed, and the
 worst one governs.
 
 Static drop is at most 3% per rail at 1.25 times the peak-load power. Drop
@@ -655,8 +654,9 @@ netlist gives each tile's and the top's power at the typical corner, and
 the IR analysis draws that power from the 0.7 V supply of the same corner.
 The current of a rail is therefore the power over 0.7 V.
 
-Static drop is linear in the resistance of the straps, so a level's drop
-scales with the inverse of its metal density (strap width over pitch). The
+Static drop is linear in the resistance of the straps, and a level's drop
+therefore scales with the inverse of its metal density (strap width over
+pitch). The
 tile's drop is measured from its M6 pins, and the top's from the bumps to
 the tile pins at the worst tile. A level whose drop on the initial grid
 exceeds its share has its density raised by the ratio of the two. At 1.25
@@ -679,8 +679,8 @@ top    M8     1.6         8.0         20%
 top    M9     1.6         10.0        16%
 =====  =====  ==========  ==========  ===================
 
-The top's rails and its M5 and M6 straps cover only its own rows and stay
-outside the tiles. The M9 pitch is a fifth of the bump pitch, so each bump
+The top's rails and its M5 and M6 straps cover only the top's rows and stay
+outside the tiles. The M9 pitch is a fifth of the bump pitch, and each bump
 covers two straps of its supply. Over the strip's outline of 740.826 x
 156.330 um the bumps form 15 columns and 3 rows, 23 of them VDD and 22
 VSS, and the analysis feeds the rails from the 46 and 44 M9 straps under
@@ -707,18 +707,18 @@ top drop, bumps to the worst tile           1.68% (11.8 mV)  1.71% (12.0 mV)
 ==========================================  ===============  =====================
 
 The record of the tile's first run says that power and IR passed but gives
-neither figure, so the tile's power and drop on the initial grid are not
-known from that run. In the strip's first run the eight tiles drew 161.7
-mW, about 20.2 mW each. At 1.25 times the workload's power every current
+neither figure. The tile's power and drop on the initial grid are therefore
+not known from that run. In the strip's first run the eight tiles drew 161.7
+mW, about 20.2 mW each. At 1.25 times the workload's power each current
 above is a quarter higher, 13.7 mA for a VDD bump and 14.3 mA for a VSS
 bump at sign-off.
 
 On the initial grid the top's drop was 1.68% against its share of 1.9%,
-and the tile's IR check passed against 0.5%, so no density was raised, and
+and the tile's IR check passed against 0.5%. No density was raised, and
 the table of the grid gives the density that each layer got. The grid
 stages of both levels, and the floorplans and settings that they read,
 have not changed since 0e15b74, which came before the first runs of either
-level, so every run above analysed the same grid.
+level. All the runs above therefore analysed the same grid.
 
 At sign-off the tile uses 0.24% of its 0.5%. Its M5 straps are at 2.7 um,
 half the platform's usual pitch, because most of the drop inside the tile
@@ -781,7 +781,8 @@ A strip input reaches the tile pin through a port buffer and some wire, so
 on its own it arrives after the mean register arrival. The tile's
 registers, however, are clocked through the strip's trunk, about 150 ps at
 the fast corner, and the early and late derates of 5% take that part of the
-clock path without a common path: 0.1 x 150 ps, or 15 ps. A least delay of
+clock path without a common path, which gives 0.1 x 150 ps, or 15 ps. A
+least delay of
 -15 ps at the tile's inputs from the strip's ports covers it. The ``cfg_``
 paths run between registers that share the trunk up to their slice, so
 their inputs keep 0 ps.

@@ -4,8 +4,8 @@ Verification
 The top-level testbench ``hbm_strip_tb`` surrounds ``hbm_strip`` with the
 parts of the die that it serves: a PHY on every channel, a DRAM model
 behind the TSV lanes of every pseudo-channel, and an AXI4-Lite master. It is
-written from the Interface document and the Specification, not from the
-RTL, and it checks the design against its own reference model. A run is
+written from the Interface and the Specification, not from the RTL, and
+it checks the design against its reference model. A run is
 chosen with ``+test=NAME`` and seeded with ``+seed=N``. It ends with
 ``BENCH PASS``, or with ``BENCH FAIL`` after printing each mismatch. The
 design stands once, as ``dut``, and the testbench does not look inside it.
@@ -33,13 +33,13 @@ Testbench
      - the FIFO depth sweep
 
 Both clocks run at ``+period_ns`` rounded to whole picoseconds, so that
-they keep exactly the same period. The phase of ``clk_phy`` is drawn from
+they keep the same period. The phase of ``clk_phy`` is drawn from
 the seed between 2% and 98% of the period, and a test moves it or stops the
 clock by holding ``clk_phy`` low. Inputs change 20% of a period after an
 edge of their own clock, and outputs are sampled at the edge. The AXI4-Lite
 master acts only at ``clk_core`` edges that end a cycle in which
-``cfg_phase`` is high. The random source is the testbench's own, so every
-simulator draws the same stimulus for a seed.
+``cfg_phase`` is high. The random source is part of the testbench, so all
+simulators draw the same stimulus for a seed.
 
 At boot, ``workload`` loads random two-failure maps into every channel and
 ``repair`` its edge cases. The reset, phase and slip runs load random maps
@@ -52,13 +52,13 @@ after one in which ``phy_ready`` was high. A burst is a row command that
 opens the row and a column command in the same cycle, and its write halves
 follow two cycles later, lane-major. In the workload pattern each cycle
 carries one burst, alternately for pseudo-channel 0 and 1, and each
-pseudo-channel alternates writes and reads, so every pseudo-channel moves
+pseudo-channel alternates writes and reads. Each pseudo-channel thus moves
 one burst every two cycles with random data. Other runs draw bursts at
 random and add filler commands, some of them with bad parity.
 
-The Interface document passes opcodes through without meaning, so the DRAM
-model defines its own: row opcode 1 opens a row, column opcodes 4 and 5
-write and read, and other opcodes are carried but ignored. The model takes
+The Interface passes opcodes through without meaning, and the DRAM model
+gives them one. Row opcode 1 opens a row, column opcodes 4 and 5 write and
+read, and other opcodes are carried but ignored. The model takes
 the write halves two TSV cycles after a column write, gathers each group
 through the inverted write map of its repair map, and stores the burst
 under its die, bank, row and column. It answers a column read with half A
@@ -94,8 +94,8 @@ Checks
        would mean the reader took a slot before its pointer step had
        passed both synchronizer stages.
    * - registers
-     - Every read matches the register model exactly, except the counters
-       below. Unmapped addresses answer SLVERR and change nothing.
+     - Each read matches the register model, except the counters below.
+       Unmapped addresses answer SLVERR and change nothing.
    * - counters
      - Parity counts are exact whenever they are read with no event in
        flight. Slip counts are zero at the end of every run but ``slip``.
@@ -106,8 +106,8 @@ Checks
        first, and a read then returns the new value.
    * - control outputs
      - Valids, selects, ``phy_ready``, ``cfg_phase`` and the AXI4-Lite
-       handshakes are never unknown once the boot reset has acted, which
-       the four-state simulator checks. ``cfg_phase`` alternates in every
+       handshakes are known (not X or Z) once the boot reset has acted,
+       which the four-state simulator checks. ``cfg_phase`` alternates in every
        cycle.
 
 A reset or a closing channel may lose what is in flight, and these items
@@ -115,8 +115,8 @@ are marked as such when the reset or the register write starts. They may
 still arrive until the reset or the close has taken effect, and are then
 dropped from the scoreboards, so that a late delivery shows as stale. A
 read burst may also be cut after its half A has left. Nothing else is
-relaxed: every burst delivered must be whole and in order, and no item
-sent before a reset may arrive after it has taken effect.
+relaxed. Each delivered burst must be whole and in order, and no item sent
+before a reset may arrive after it has taken effect.
 
 .. list-table:: Bounds around resets and closed channels, in cycles
    :header-rows: 1
@@ -141,7 +141,7 @@ sent before a reset may arrive after it has taken effect.
 rises. The configuration reset reaches the channel registers one after
 another along the register bus, which is why its bounds are wider. Around
 it the tile may steer a half with the reset maps as well as with the loaded
-ones (the Interface document, section Requests that meet), and the DRAM
+ones (Interface, section Requests that meet), and the DRAM
 model accepts either.
 
 The counter rules are checked with bad-parity streams on channels 0 and 7:
@@ -152,7 +152,7 @@ the events arrive, once as two accesses and once as a write and a read
 handshaken together. The two alternate streams must add up to the full
 stream, and the count must lie within the edges that the handshakes allow.
 A clear counts the event on its own edge, and a read includes the events
-counted before its edge (the Specification, section Error counters). Both
+counted before its edge (Specification, section Error counters). Both
 act on ``clk_cfg`` edges, so the full stream must read an even number and
 the two alternate streams the same number. A clear that acted on two
 ``clk_core`` edges, or on the edge between, would give an odd number.
@@ -186,18 +186,19 @@ Runs
      - content
    * - ``+test=workload +seed=1``
      - peak load on all 16 pseudo-channels with random two-failure maps
-       loaded at boot in every channel; prints both figures
+       loaded at boot in every channel, printing both figures
    * - ``+test=reset_core +seed=2``
      - ``rst_core_n`` alone in mid-traffic, once for 16 cycles and once for
        the minimum of 4, each followed by an access in the first cycle that
-       ``phy_ready`` allows; counters cleared, mode and maps kept
+       ``phy_ready`` allows. Counters are cleared, and mode and maps are
+       kept
    * - ``+test=reset_phy +seed=3``
-     - the same with ``rst_phy_n``; counters, mode and maps kept
+     - the same with ``rst_phy_n``, with counters, mode and maps kept
    * - ``+test=reset_cfg +seed=4``
      - ``rst_cfg_n`` alone in mid-traffic, for 40 cycles and for 4, with a
-       write and a read outstanding, which must never be answered; reset
-       values read in the first cycle after the reset, maps loaded again,
-       the FIFO spacing unchanged
+       write and a read outstanding, which must not be answered. Reset
+       values are read in the first cycle after the reset, the maps are
+       loaded again, and the FIFO spacing is unchanged
    * - ``+test=repair +seed=5``
      - three map sets: edge pairs (0 and 1, 36 and 37, 0 and 37), adjacent
        and unsorted pairs, repeats and positions of 38 or more in every
@@ -208,8 +209,8 @@ Runs
        channel 0 alone (see below)
    * - ``+test=parity +seed=6``
      - bad parity at random and back to back, both words of a cycle for one
-       pseudo-channel and one each; channels 6 and 7 with the check off,
-       then the check switched
+       pseudo-channel and one each. Channels 6 and 7 run with the check
+       off, and then the check is switched
    * - ``+test=counters +seed=7``
      - exact counts, the strobe rule of the clear, and the counter rule
        against event streams on both phases of ``clk_cfg``
@@ -221,9 +222,9 @@ Runs
        through the maps that the random writes left
    * - ``+test=phase +seed=9``
      - six ``clk_phy`` phases in one run, from 28 ps to 28 ps short of a
-       period, each set under ``rst_phy_n``; no slip may be counted
+       period, each set under ``rst_phy_n``. No slip may be counted
    * - ``+test=slip +seed=10``
-     - ``clk_phy`` stopped for four cycles in mid-traffic; the slips are
+     - ``clk_phy`` stopped for four cycles in mid-traffic. The slips are
        counted, ``rst_phy_n`` recovers the channels, and no slip follows.
        Each counter is then cleared in turn, and the counts left must
        stand
@@ -247,7 +248,7 @@ about 400 ns of simulated time per channel.
 the ``clk_core`` edge that captures half A on the TSV side to the
 ``clk_phy`` edge that loads it into the PHY output register, in
 ``clk_core`` periods rounded up. ``FIGURE cycles_per_100_bursts`` is taken
-over 1600 cycles of the workload: for each pseudo-channel, the write
+over 1600 cycles of the workload. For each pseudo-channel, the write
 bursts that complete on the TSV side and the read bursts that complete on
 the PHY side give the cycles per 100 bursts, and the slowest
 pseudo-channel is printed.
@@ -272,15 +273,15 @@ Design review findings
    * - R2
      - ``repair``, and the random two-failure maps of every other run
    * - R3
-     - not a testbench matter: sign-off timing and the skew script
+     - sign-off timing and the skew script, outside the testbench
    * - R4
      - ``reset_core``, ``reset_phy`` and ``reset_cfg``
    * - R5
      - ``counters``
    * - R6
-     - the depth sweep and the FIFO testbench; see below
+     - the depth sweep and the FIFO testbench, described below
    * - R7
-     - not a testbench matter: the insertion script
+     - the insertion script, outside the testbench
    * - R8
      - ``FIGURE read_latency_cycles`` of every run, at most 8, with the
        phases of ``phase``
@@ -295,7 +296,7 @@ What is not checked
 
 The testbench may not look inside the design, so it cannot see the
 synchronized FIFO pointers that R6 is about. A zero-delay simulation also
-never captures a pointer in transition. The FIFO testbench stands in for
+does not capture a pointer in transition. The FIFO testbench stands in for
 that with a synchronizer that takes either the old or the new value of a
 bit that changed near the edge, which is all a one-bit-per-step code can
 show. A value held between the two, and a crossing slower than one period,
@@ -303,7 +304,7 @@ are left to the sign-off crossing check.
 
 A map written while its channel is enabled is not tested, because software
 clears ``MODE.ENABLE`` first. Counter saturation at ``0xFFFF`` needs 65,535
-events and is not run. Scan chains are checked by their own simulation.
+events and is not run. Scan chains are checked by a separate simulation.
 The exact cycle at which a reset or a close takes effect is checked only
 against the bounds above. The rise of ``phy_ready`` after a reset pin or a
 ``MODE`` write is checked against the earliest and latest edges of
@@ -319,8 +320,8 @@ but it lets a TSV read captured in the first 12 ``clk_core`` edges reach the
 PHY, which the scoreboard rejects. In the tile's mutant check
 (``signoff run signoff/hbm_tile.toml --only lock,design,bench,mutants``)
 the three stretch mutants 8, 94 and 104 are caught, 94 by ``reset_core``
-and the other two by the ``rst_phy_n`` releases of ``phase``, and 30 of 30
-mutants and 20 of 20 control mutants are caught, with every run passing
+and the other two by the ``rst_phy_n`` releases of ``phase``. In all, 30
+of 30 mutants and 20 of 20 control mutants are caught, and all runs pass
 without a mutant.
 
 Checks outside the testbench
@@ -392,7 +393,7 @@ Scan shift
 
 The script builds a testbench around the netlist with the kit's cell
 models. Low and super-low threshold cells take the model of the regular
-cell under their own name, and cells without pins (taps, fill) become
+cell under their names, and cells without pins (taps, fill) become
 empty modules. Each flop output is given 10 ps of delay, because in the
 zero-delay clock tree a flop further down the tree could otherwise take
 its neighbour's new value. Only the cells that the chains depend on are
@@ -405,17 +406,17 @@ bit and fails the check.
 
 With ``scan_en`` high it shifts a random pattern into every chain at once
 and checks that each ``scan_out`` shows it after exactly the chain's
-length, and after the last shift that every flop of the chain list holds
-its own bit, so a reordered chain fails as well as a broken one. A scan
-flop has only ``QN``, so the expected value of each flop counts one
-inversion per flop and per inverter on the scan path. The chain list is
+length, and after the last shift that each flop of the chain list holds
+the bit meant for it. A reordered chain then fails as well as a broken one.
+Because a scan flop has only ``QN``, the expected value of each flop counts
+one inversion per flop and per inverter on the scan path. The chain list is
 the one that stitching writes beside the netlist (``scan_chains.txt``).
 For the tile::
 
     python3 tests/scan_shift.py build/hbm_tile/place/hbm_tile.v hbm_tile \
         build/hbm_tile/place/scan_chains.txt --work build/verify/scan_tile_place
 
-The strip's list holds only its own chains 4 and 5. Chains 0 to 3 run from
+The strip's list holds only the strip's chains 4 and 5. Chains 0 to 3 run from
 the strip's ``scan_in`` through the chain of the same index in ``u_tile0``
 to ``u_tile7``, then through one plain return flop each
 (``scan_return_core`` for chains 0 and 1, ``scan_return_phy`` for 2 and 3)
@@ -431,16 +432,17 @@ long, and chains 2 and 3 are 8 x 2,760 + 1 = 22,081.
 
 A serial shift through 27,529 flops takes 27,785 cycles, and the serial
 run of the strip took 93 minutes with four simulations at once (table
-below). The strip's target therefore uses ``--load``, in which every listed flop takes a
-random bit at the first rising edge through its forced scan input (``D``
-for a return flop). The forces are released before the next edge, and the
-chains then shift a random pattern for 256 cycles. Each ``scan_out`` must
+below). The strip's target therefore uses ``--load``, in which every
+listed flop takes a random bit at the first rising edge through its forced
+scan input (``D`` for a return flop). The forces are released before the
+next edge, and the chains then shift a random pattern for 256 cycles. Each
+``scan_out`` must
 show the loaded bits of its last 256 flops in order, and every flop must
 end with the bit loaded 256 places up its chain, or with a pattern bit in
 the first 256 places. Every scan connection carries 256 bits, and a flop
 fed from the wrong place leaves about half of the 256 flops behind it
 wrong. ``--jobs 4`` simulates four groups of chains of about equal length
-at once, each with the cones of its own flops only. The strip is checked
+at once, each with only the cones of its flops. The strip is checked
 with::
 
     make strip-scan-shift
@@ -501,7 +503,7 @@ Deliberate faults
 ~~~~~~~~~~~~~~~~~
 
 Each check has been seen to fail on a broken input. The faults are applied
-to copies in ``build/verify/``, never to ``rtl/`` or to a build result.
+to copies in ``build/verify/``, not to ``rtl/`` or to a build result.
 
 .. list-table::
    :header-rows: 1
