@@ -16,16 +16,16 @@ hbm_strip,timed_endpoints,37058
 hbm_strip,wire_length_um,260577
 hbm_tile,bench_cycles_per_100_bursts,200
 hbm_tile,bench_read_latency_cycles,6
-hbm_tile,cell_area_um2,6783.84
+hbm_tile,cell_area_um2,6814.21
 hbm_tile,core_area_um2,10673
 hbm_tile,die_area_um2,11139.8
 hbm_tile,excepted_endpoints,2796
 hbm_tile,exceptions,8
-hbm_tile,hold_slack_ns,0.006367
+hbm_tile,hold_slack_ns,0.005375
 hbm_tile,max_delays_ns,0.941176
 hbm_tile,period_ns,0.941176
-hbm_tile,power_mw,20.5718
-hbm_tile,setup_slack_ns,0.115861
+hbm_tile,power_mw,20.7461
+hbm_tile,setup_slack_ns,0.127018
 hbm_tile,synth_cells,24577
 hbm_tile,timed_endpoints,51090
-hbm_tile,wire_length_um,236509
+hbm_tile,wire_length_um,232600
