@@ -235,14 +235,21 @@ Runs
        keeps sending, given new maps and opened again
 
 The map sweep of ``repair`` puts a pair of odd positions two apart in
-every group of channel 0, unsorted in one set and sorted in the next, and
+every group of every channel, unsorted in one set and sorted in the next, and
 moves the pair up by two lanes from set to set, so that over 19 sets every
 group holds every odd position from 1 to 37. A lane compare whose
 constant is wrong in its lowest bit differs from the right one only at an
 odd position. The last four sets hold positions past the last lane (40 and
 48, and 38 and 56, each pair in both orders), which a stuck bit would bring
-below it. The sweep runs on channel 0 alone, because each set costs
-about 400 ns of simulated time per channel.
+below it. Each set is loaded into the even channels while the odd ones
+carry traffic, and then the other way round, which takes the test from 16
+to 68 us of simulated time. A sweep of channel 0 alone missed mutants in
+the other tile instances: in the strip's whole sign-off of bd8ad5e, mutant
+27 survived. It compares lane 13 of read group 3 of ``u_tile6``,
+pseudo-channel 0, with the first position as if its next lane were 15
+instead of 14, and with the sweep on every channel the ``repair`` run fails on
+it with 200 mismatches, in a copy of the RTL with that change made by
+hand. The watchdog stops a run after 120,000 ``clk_core`` periods.
 
 ``FIGURE read_latency_cycles`` is the largest read latency of a run, from
 the ``clk_core`` edge that captures half A on the TSV side to the

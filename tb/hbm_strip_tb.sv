@@ -631,7 +631,7 @@ module hbm_strip_tb;
   task automatic watchdog();
     fork
       begin
-        #(period * 40000);
+        #(period * 120000);
         fail("watchdog: the run did not end");
         $display("BENCH FAIL watchdog");
         $finish;
@@ -1260,32 +1260,39 @@ module hbm_strip_tb;
     final_checks();
   endtask
 
+  typedef enum {MAPS_CORNER, MAPS_TWO_FAILURES, MAPS_WALK} map_source_t;
+
+  task automatic remap_channels(bit [CHANNELS-1:0] channels, map_source_t source, int round);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel])
+        close_channel(channel, 0);
+    wait_core(20);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channels[channel])
+        case (source)
+          MAPS_CORNER: load_maps(channel, corner_map(channel, 7));
+          MAPS_TWO_FAILURES: load_maps(channel, two_failure_map(30));
+          default: load_maps(channel, walking_map(round));
+        endcase
+    open_channels(channels);
+  endtask
+
   task automatic test_repair();
     boot('1, 1, 1);
     set_traffic(TRAFFIC_RANDOM, 90);
     wait_core(250);
-    for (int round = 0; round < 2; round++) begin
-      bit [CHANNELS-1:0] closing;
-      closing = round == 0 ? 8'b0000_1111 : 8'b1111_0000;
-      for (int channel = 0; channel < CHANNELS; channel++)
-        if (closing[channel])
-          close_channel(channel, 0);
-      wait_core(20);
-      for (int channel = 0; channel < CHANNELS; channel++)
-        if (closing[channel])
-          load_maps(channel, round == 0 ? corner_map(channel, 7) : two_failure_map(30));
-      open_channels(closing);
-      wait_core(250);
-    end
+    remap_channels(8'b0000_1111, MAPS_CORNER, 0);
+    wait_core(250);
+    remap_channels(8'b1111_0000, MAPS_TWO_FAILURES, 0);
+    wait_core(250);
 
-    // map sweep on channel 0 while the others carry traffic
-    for (int round = 0; round < WALK_ROUNDS; round++) begin
-      close_channel(0, 0);
-      wait_core(20);
-      load_maps(0, walking_map(round));
-      open_channels(8'b1);
-      wait_core(60);
-    end
+    // map sweep on every channel, half of the strip at a time while the
+    // other half carries traffic
+    for (int round = 0; round < WALK_ROUNDS; round++)
+      for (int half = 0; half < 2; half++) begin
+        remap_channels(half == 0 ? 8'b0101_0101 : 8'b1010_1010, MAPS_WALK, round);
+        wait_core(60);
+      end
     final_checks();
   endtask
 
