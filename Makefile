@@ -39,13 +39,17 @@ depth-sweep:
 SIGNOFF_JOBS ?= 4
 
 # With make -j 2 the tile's run starts as soon as the tile is built, while
-# the strip is still being laid out.
-.PHONY: signoff-tile signoff-strip release release-tile release-strip
+# the strip is still being laid out. The strip's run must follow the tile's
+# whole run, because it takes the tile's power and verdict from its report.
+.PHONY: signoff-tile signoff-strip release release-tile release-strip own-checks
 signoff-tile: tile-gds tile-routed-views
 	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hbm_tile
 
-signoff-strip: strip-gds
+signoff-strip: strip-gds signoff-tile
 	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/hbm_strip
+
+# the strip's run whose IR figures the drop at each tile instance starts from
+STRIP_IR_RUN ?= $(BUILD)/signoff/hbm_strip
 
 # the release bars compare the figures with the committed record: run after make signoff
 release: release-tile release-strip
@@ -57,6 +61,10 @@ release-strip:
 	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_strip
 
 signoff: signoff-tile signoff-strip
+	$(MAKE) own-checks
+
+# the project's own checks on the signed-off build
+own-checks:
 	$(MAKE) tile-clock-report strip-clock-report strip-clock-structure
 	bash tests/fifo_jitter.sh
 	bash tests/four_state.sh
@@ -65,7 +73,7 @@ signoff: signoff-tile signoff-strip
 	$(MAKE) strip-scan-shift
 	python3 tests/vt_share.py $(BUILD)/hbm_tile/final/hbm_tile.v
 	python3 tests/vt_share.py $(BUILD)/hbm_strip/final/hbm_strip.v
-	python3 tests/ir_per_tile.py --strip $(BUILD)/signoff/hbm_strip/ir --tile $(BUILD)/signoff/hbm_tile/ir
+	python3 tests/ir_per_tile.py --strip $(STRIP_IR_RUN)/ir --tile $(BUILD)/signoff/hbm_tile/ir
 	$(MAKE) flat-timing
 
 # scan shift of the strip: chains 0 to 3 through every tile instance's netlist, chains 4 and 5 in the top
