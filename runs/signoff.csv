@@ -9,7 +9,7 @@ hbm_strip,exceptions,4
 hbm_strip,hold_slack_ns,0.005773
 hbm_strip,max_delays_ns,0.941176
 hbm_strip,period_ns,0.941176
-hbm_strip,power_mw,176.589
+hbm_strip,power_mw,176.799
 hbm_strip,setup_slack_ns,0.094052
 hbm_strip,synth_cells,12852
 hbm_strip,timed_endpoints,37058
