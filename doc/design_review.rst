@@ -53,14 +53,17 @@ Findings
        450 ps of skew across the hierarchy and up to 210 ps of hold
        violation on the ``cfg_`` paths at FF.
      - high
-     - ``clk_cfg`` is made by gates at the trunk taps, and each top
-       register is balanced to the tile registers' arrival (tap plus the
-       tile's insertion from its timing view).
+     - Each top register, in ``clk_core`` and in ``clk_cfg``, is balanced
+       to the tile registers' arrival (the tile's clock pin plus the
+       insertion of its timing view). The trees are the tree builder's over
+       all sinks. The planned trunks with matched taps were built and
+       compared, and the trees were kept for their lower insertion, skew,
+       hold buffers and clock power (Specification, section Clocking).
      - sign-off setup at SS and hold at FF, ``tests/flat_timing.tcl``
-       across the hierarchy (SS setup +91.1 ps, FF hold +6.7 ps) and
-       ``tests/clock_skew_strip.tcl`` (35.5 ps for ``clk_core`` and
-       36.5 ps for ``clk_phy`` across the hierarchy against 100 ps), all
-       on the signed-off build of 29a8002
+       across the hierarchy (SS setup +44.8 ps, FF hold +5.8 ps),
+       ``tests/clock_skew_strip.tcl`` (41.9 ps for ``clk_core`` and
+       45.9 ps for ``clk_phy`` across the hierarchy against 100 ps) and
+       ``make strip-clock-structure``, all on the release build
    * - R4
      - A reset of one domain corrupts the FIFO. With ``rst_core_n`` alone,
        the free-running PHY-side reader reads slots that were never written
@@ -105,11 +108,11 @@ Findings
      - LVT or SLVT clock buffers at both levels. The split is tile 270 ps,
        trunk 295 ps and 30 ps of derate margin, and tile and trunk are
        measured together.
-     - ``tests/clock_report.tcl`` in the tile (182.1 ps from its pin) and
-       ``tests/clock_skew_strip.tcl`` in the strip (411.6 ps for
-       ``clk_core`` and 443.8 ps for ``clk_phy`` from the top's pins to the
-       tile registers), from the routed databases of the signed-off build
-       of 29a8002 at SS with derates
+     - ``tests/clock_report.tcl`` in the tile (181.7 ps from its pin) and
+       ``tests/clock_skew_strip.tcl`` in the strip (420.1 ps for
+       ``clk_core`` and 445.7 ps for ``clk_phy`` from the top's pins to the
+       tile registers), from the routed databases of the release build at
+       SS with derates
    * - R8
      - Read latency was stated as at most 6 cycles. With the pointer
        crossing at its full bound of one period it is 7.
@@ -141,7 +144,9 @@ the design as stated.
      - medium
      - A slip is reported only when the distance differs from the latched
        value in two consecutive reader cycles.
-     - ``phase``, ``slip`` and the FIFO depth sweep
+     - ``phase``, ``slip``, the FIFO depth sweep and the FIFO jitter check
+       (``tests/fifo_jitter.sh``), which lists one unreported one-slot slip
+       at each depth as a known miss (Interface, section FIFO slips)
    * - 2
      - The PHY port cannot refuse a transfer, so commands and write data
        sent while the tile is in reset are lost without notice.
@@ -157,7 +162,10 @@ the design as stated.
      - ``MODE.ENABLE`` is the maps-loaded bit. The configuration reset
        clears it, and while it is low the tile keeps its PHY and TSV ports
        closed.
-     - ``reset_cfg`` and ``enable``
+     - ``reset_cfg`` and ``enable``. What a failed TSV lane carries while
+       its channel is closed and while it is open is stated in Interface,
+       section Failed TSV lanes, from the RTL. No test checks the lane
+       while the channel is closed.
    * - 4
      - After a reset in mid-traffic, the read side can pair half B of one
        burst with half A of the next and deliver a torn burst as valid.

@@ -131,28 +131,41 @@ lower-left corner of its outline on the die.
      - limit
      - run
    * - strip, at the workload's power
-     - 1.71% (11.99 mV)
-     - 1.53% (10.7 mV)
+     - 1.71% (12.0 mV)
+     - 1.54% (10.7 mV)
      - 1.9%
-     - whole sign-off of 29a8002, IR check
+     - strip release run, IR check
    * - tile, at the workload's power
-     - 0.23%
-     - 0.24%
+     - 0.21% (1.47 mV)
+     - 0.23% (1.64 mV)
      - 0.5%
-     - whole sign-off of 29a8002, IR check
+     - tile run of the release build, IR check
    * - worst tile instance, 1.25 x the workload's power
-     - 2.42% (``u_tile1``)
-     - 2.22% (``u_tile7``)
+     - 1.99% (``u_tile6``)
+     - 2.14% (``u_tile7``)
      - 3%
-     - ``tests/ir_per_tile.py`` on the whole sign-off of 29a8002
+     - ``tests/ir_per_tile.py`` in ``make handoff``, release build
 
 The drops are taken from a supply of 0.70 V. The tile pitch of 91.368 um
 does not match the bump pitch, so each tile instance sits at a different
-offset against the bumps, and the worst instance governs. The figure of
-an instance adds the top's drop at the instance, where the strip's
-analysis draws the tile's current at one point, to the worst drop inside
-the tile, and scales the sum by 1.25. It is an estimate until the strip is
-analysed with the grid of each tile.
+offset against the bumps, and the worst instance governs.
+
+``tests/ir_per_tile.py`` solves the strip's grid once per rail with the
+tile's grid and cells in place of every tile instance. The wires, vias and
+pins of the tile's grid, and each of its cells at the power of the tile's
+run, are copied into the strip at the instance's place, so each tile
+draws its current through its M6 pins as it does on the die. The figure
+of an instance is the drop at its worst cell, scaled by 1.25. The tile
+reaches the strip only through those pins, so the drop at a cell is at
+most the tile's worst drop with its pins held at the supply plus the worst
+drop at its pins. The check fails where the flat figure breaks that bound,
+and it reports both. On the release build the flat figure lay 0.10 to
+0.60 mV under the bound at every instance and rail, and the worst
+instance, ``u_tile7`` on VSS, drew 12.00 mV at the workload's power
+against a bound of 12.33 mV. The top's drop at the instance's one point,
+which the strip's own IR check reports, is no bound. At most instances it
+lies under the drop at the tile's pins, at ``u_tile4`` on VDD by 1.7 mV
+(8.04 against 9.76 mV).
 
 A copy at any other offset, including a shift of 50 um in one direction,
 which swaps VDD and VSS, needs a new IR run. The power sources of the
@@ -197,8 +210,8 @@ Power
 
 Peak load is the testbench's ``workload`` test, with every channel
 bursting back to back (Specification, section Grid sizing). Its power
-comes from the whole sign-off of 29a8002 (run record "Both levels signed
-off from a clean checkout"), averaged over 4,849 ns of the test at the
+comes from the release runs (run record "Release 1.0: both levels signed
+off after closure"), averaged over 4,849 ns of the test at the
 signed-off period. Sign-off takes power at the typical corner, and its IR
 analysis uses the same supply of 0.70 V. The current is therefore the
 power divided by 0.70 V. VDD carries this current into a copy and VSS carries
@@ -214,30 +227,30 @@ the tile's run.
      - power at 1.25 x peak load (mW)
      - current per rail (mA)
    * - one copy of the strip
-     - 176.59
-     - 252.3
-     - 220.74
-     - 315.3
+     - 176.80
+     - 252.6
+     - 221.00
+     - 315.7
    * - its eight tiles
-     - 164.57
-     - 235.1
-     - 205.72
-     - 293.9
+     - 165.97
+     - 237.1
+     - 207.46
+     - 296.4
    * - its own cells
-     - 12.01
-     - 17.2
-     - 15.02
-     - 21.5
+     - 10.83
+     - 15.5
+     - 13.54
+     - 19.3
    * - one tile
-     - 20.57
-     - 29.4
-     - 25.71
-     - 36.7
+     - 20.75
+     - 29.6
+     - 25.93
+     - 37.0
    * - both copies
-     - 353.18
-     - 504.5
-     - 441.47
-     - 630.7
+     - 353.60
+     - 505.1
+     - 442.00
+     - 631.4
 
 The drop limit of 3% per rail applies at 1.25 times peak load
 (Specification, section Power).
@@ -260,43 +273,42 @@ Clocking).
 
    * - clock
      - corner
-     - insertion, 29a8002 (ps)
-     - skew, 29a8002 (ps)
-     - insertion, 50bdf67 (ps)
-     - skew, 50bdf67 (ps)
+     - insertion (ps)
+     - skew (ps)
+     - strip pin to tile pins (ps)
+     - inside the tile (ps)
    * - ``clk_core``
      - SS
-     - 411.6
-     - 35.5
      - 420.1
      - 41.9
+     - 234.5 to 252.5
+     - 165.8 to 167.6
    * - ``clk_phy``
      - SS
-     - 443.8
-     - 36.5
      - 445.7
      - 45.9
+     - 251.2 to 263.7
+     - 180.5 to 182.1
    * - ``clk_core``
      - FF
-     - 285.7
-     - 19.5
      - 287.8
      - 19.8
+     - 161.5 to 177.7
+     - 110.0 to 110.7
    * - ``clk_phy``
      - FF
-     - 309.1
-     - 7.5
      - 307.3
      - 19.8
+     - 176.2 to 183.0
+     - 124.0 to 124.5
 
-The 29a8002 columns are ``make strip-clock-report`` on the build that the
-whole sign-off of 29a8002 judged (run record "Both levels signed off from
-a clean checkout"). The 50bdf67 columns are ``make strip-clock-report`` on
-the build of commit 50bdf67, which has had no whole sign-off. In that
-build at SS, ``clk_core`` reaches the tile pins after 234.5 to 252.5 ps
-and the tile registers 165.8 to 167.6 ps later, and ``clk_phy`` after
-251.2 to 263.7 ps and 180.5 to 182.1 ps. The figures of the layout that
-is handed off will be those of its whole sign-off.
+The figures are ``make strip-clock-report`` on the release build (run
+record "Release 1.0: both levels signed off after closure"), with the
+derates of the constraints and the router's extraction. Skew is between
+the late arrivals at all registers of the clock across the hierarchy,
+the strip's own and every tile's. On the build of 29a8002, before the
+closure, the insertion at SS was 411.6 ps for ``clk_core`` and 443.8 ps
+for ``clk_phy``, with 35.5 and 36.5 ps of skew.
 
 The strip's port budgets count from the clock's mean arrival at the
 strip's registers, and the timing views carry the strip's insertion. The
@@ -502,9 +514,8 @@ flop each.
      - 22.79
 
 The lengths are those of the chain lists that stitching wrote in the
-build of 50bdf67, the strip's for chains 4 and 5 and the tile's for the
-tile chains, and they equal those of the signed-off build of 29a8002
-(Verification, section Scan shift). All chains shift at once, so a load
+release build, the strip's for chains 4 and 5 and the tile's for the tile
+chains (Verification, section Scan shift). All chains shift at once, so a load
 takes as long as the longest chain, 27,529 cycles of 10 ns or 275.29 us.
 
 Known limitations

@@ -600,8 +600,7 @@ slip whose crossing now resolves early or an unchanged distance whose
 crossing now resolves late. The reader sees the same pointer in each cycle
 in both cases, and both deliver every half in order without a gap. The
 data therefore do not tell them apart either. Only the latency differs, by one
-slot,
-and the reader has no view of it. Telling the two apart takes a second
+slot, and the reader has no view of it. Telling the two apart takes a second
 copy of the write pointer that crosses half a cycle after the first. That
 copy was tried on a copy of the RTL with the jitter check below, where it
 reported the slip and no jitter, but it costs about 145 cells a FIFO (580 a

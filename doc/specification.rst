@@ -491,8 +491,8 @@ apart, in the lowest part of the edge, next to the clock pins.
 .. figure:: images/hbm_tile_units.png
 
    Placed cells of the tile by unit, north up, from the final layout of the
-   signed-off build of 29a8002 (run record "Both levels signed off from a
-   clean checkout"), drawn by ``make unit-pictures``.
+   release build (run record "Release 1.0: both levels signed off after
+   closure"), drawn by ``make unit-pictures``.
 
 In the signed-off layout pc0's cells lie in the west half and pc1's in the
 east half, and the two write FIFOs meet at the centre line. The PHY port
@@ -542,9 +542,9 @@ on M1 to M7, and M8 and M9 carry power only.
 .. figure:: images/hbm_strip_units.png
 
    Placed cells of the strip's west end and south band by unit, with the
-   tiles as outlines, from the final layout of the signed-off build of
-   29a8002 (run record "Both levels signed off from a clean checkout"),
-   drawn by ``make unit-pictures``. The west end is drawn at twice the
+   tiles as outlines, from the final layout of the release build (run
+   record "Release 1.0: both levels signed off after closure"), drawn by
+   ``make unit-pictures``. The west end is drawn at twice the
    scale of the band, which is cut into four rows.
 
 The channel registers of each slice form one block. For slices 1 to 7 the
@@ -566,8 +566,8 @@ registers are on the west edge at about 25 um, and the synchronizers of
 ``rst_cfg_n`` and ``rst_core_n`` lie in the west end at about 47 and 18 um.
 The PHY port buffers form a row along the south edge under every tile, and
 the buffers of the west-edge ports line that edge. Clock buffers of the two
-trunks are spread along the band. Hold buffers sit along the west edge
-beside the slave and in a row on the south edge under tiles 0 and 1.
+trunks are spread along the band. Of the 194 hold buffers, 144 sit in the
+west end beside the slave and the rest are spread thinly along the band.
 
 Clocking
 --------

@@ -278,9 +278,11 @@ Design review findings
      - the depth sweep at depths 3 to 6 with ``workload`` and ``phase``
        (no slip counted), and ``slip`` (slips counted) at every depth
    * - R2
-     - ``repair``, and the random two-failure maps of every other run
+     - ``repair``, whose map sweep covers every channel, and the random
+       two-failure maps of every other run
    * - R3
-     - sign-off timing and the skew script, outside the testbench
+     - sign-off timing, the skew script and ``make strip-clock-structure``,
+       outside the testbench
    * - R4
      - ``reset_core``, ``reset_phy`` and ``reset_cfg``
    * - R5
@@ -294,7 +296,7 @@ Design review findings
        phases of ``phase``
 
 The cases of the review's second reading are covered by ``phase`` and
-``slip`` (slip rule), ``reset_core``, ``reset_phy`` and ``enable``
+``slip`` (slip rule, with the FIFO jitter check and its known miss), ``reset_core``, ``reset_phy`` and ``enable``
 (``phy_ready``), ``reset_cfg`` and ``enable`` (maps-loaded bit),
 ``reset_core`` and ``reset_phy`` (torn bursts, and the 4-cycle pulse).
 
@@ -500,6 +502,20 @@ and works in ``build/verify/scan_strip``.
      - 1 load, 256 shifts
      - per group, as above
      - 106 s
+     - pass
+   * - tile, serial, final netlist of the release build
+     - 3,441 (chains 0 and 1), 2,760 (2 and 3)
+     - 3,697
+     - 19,795 of 39,584
+     - 463 s
+     - pass
+   * - ``make strip-scan-shift SCAN_JOBS=2``, final netlists of the
+       release build
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 1 load, 256 shifts
+     - strip 1,307 and 3,030 of 28,740, tile 9,708 and 10,354 of 39,584,
+       per group of chains
+     - 284 s
      - pass
 
 Before the cut to the cones the script simulated every cell, and the
