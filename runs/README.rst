@@ -129,3 +129,65 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 29,931 cells, die 115,813.33 um2
      - Both levels signed off from a clean checkout
+   * - tile and strip layout trials: tile least delay -15 ps, no hold
+       padding at the strip, ``clk_cfg`` gates held at their size
+     - 4268c97
+     - GDS, the flow's own reports
+     - tile +34.4, strip +75.3
+     - 0
+     - tile +3.2, strip +8.5
+     - 1 gcell edge at the strip's global route
+     - 0 router violations, no loop
+     - strip 194 hold buffers (3,607 before), tile 7,687
+     - Clock structure and boundary hold
+   * - strip trial with the planned clock trunks
+     - 4268c97
+     - GDS, the flow's own reports
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 router violations
+     - 477 hold buffers, clock power 3.60 mW
+     - Clock structure and boundary hold
+   * - tile whole sign-off from a clean checkout, with ``--record``
+     - bd8ad5e
+     - GDS, whole sign-off (PASS)
+     - +127.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (36 of 126 windows)
+     - 6,814 um2 cells, die 11,139.83 um2, 64.3%
+     - Release 1.0: both levels signed off after closure
+   * - strip whole sign-off from a clean checkout, with ``--record``
+     - bd8ad5e
+     - GDS, whole sign-off (FAIL on levels: started before the tile's run
+       ended)
+     - +94.1
+     - 0
+     - +5.8
+     - 0
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, die 115,813.33 um2
+     - Release 1.0: both levels signed off after closure
+   * - tile release run, ``--release``
+     - 761659f
+     - GDS, whole sign-off (PASS)
+     - +127.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (36 of 126 windows)
+     - 6,814 um2 cells, die 11,139.83 um2, 64.3%
+     - Release 1.0: both levels signed off after closure
+   * - strip release run, ``--release``
+     - 761659f
+     - GDS, whole sign-off (PASS)
+     - +94.1
+     - 0
+     - +5.8
+     - 0
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, die 115,813.33 um2
+     - Release 1.0: both levels signed off after closure

@@ -17,82 +17,98 @@ The routed `hbm_tile` (81.4 x 136.9 um; PHY pins on the south edge, TSV pins
 on the north edge). The routed strip, 740.8 x 156.3 um, is in
 `doc/images/hbm_strip_routed.png`.
 
-**Status: both levels are signed off.** `hbm_tile` and `hbm_strip` each
-passed a whole `signoff` run (SIGNOFF PASS) from a clean checkout of
-29a8002, the tile first and the strip against it, with nothing pending.
-The run record is "Both levels signed off from a clean checkout".
-
-## RTL freeze
-
-The RTL is frozen at 2a30e44. At the freeze the testbench reaches 100% of
-the lines and 98.2% of the branches of the tile's RTL and 100% and 99.1% of
-the strip's, and the coverage check runs in CI at both levels. The
-synthesized netlists of the freeze are byte-identical to those of the
-earlier layouts. From the freeze on, a change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit.
+**Release 1.0.** `hbm_tile` and `hbm_strip` each passed a whole `signoff`
+run with `--release` (SIGNOFF PASS) on a build from one clean checkout,
+with nothing pending. Every figure below comes from that build, made from
+the files of commit bd8ad5e; the release runs judged it at commit 761659f,
+which adds the map sweep over every channel, the ordering of the two
+levels' runs and the recorded figures. In the `make signoff` run before
+them, the strip's run had started before the tile's had ended and failed
+its levels check, and it counted no power inside the tiles; `make signoff`
+now runs the strip after the tile. The run record is "Release 1.0: both
+levels signed off after closure".
 
 ## Targets and results
 
-Runs: "whole sign-off of 29a8002" is the run record "Both levels signed
-off from a clean checkout", which also gives the project's own checks on
-the same build.
+"Release build" below is the build and runs of that record.
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, whole sign-off of 29a8002 |
-| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, whole sign-off of 29a8002 |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,577 at `FIFO_DEPTH` 6 | synthesis in whole sign-off of 29a8002 |
-| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | synthesis in whole sign-off of 29a8002 |
-| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +115.9 ps, hold +6.4 ps | whole sign-off of 29a8002 |
-| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +91.1 ps, hold +7.8 ps | whole sign-off of 29a8002 |
-| flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +91.1 ps, hold +39.2 ps; FF setup +254.7 ps, hold +6.7 ps | `make flat-timing` on whole sign-off of 29a8002 |
-| tile static IR drop, workload power | 0.5% per rail (3% at 1.25 x peak load, shared) | 0.24% | whole sign-off of 29a8002 |
-| strip static IR drop, workload power | 1.9% per rail | 1.71% | whole sign-off of 29a8002 |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 2.42% (`u_tile1`), worst VSS 2.22% (`u_tile7`) | `tests/ir_per_tile.py` on whole sign-off of 29a8002 |
-| SLVT share of cells | at most 32% | tile 7.87% (2,925 of 37,143), strip 1.97% (590 of 29,931) | `tests/vt_share.py` on whole sign-off of 29a8002 |
-| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 14.4 ps in the tile (`clk_core`); 36.5 ps across the hierarchy (`clk_phy`, slow corner) | `make tile-clock-report` and `make strip-clock-report` on whole sign-off of 29a8002 |
-| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 182.1 ps; 411.6 ps (`clk_phy` 197.7 and 443.8 ps) | `make tile-clock-report` and `make strip-clock-report` on whole sign-off of 29a8002 |
-| coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.1% | whole sign-off of 29a8002 |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 29 and 18, strip 29 and 20 | whole sign-off of 29a8002 |
-| scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `tests/scan_shift.py` and `make strip-scan-shift` on whole sign-off of 29a8002 |
-| die area | recorded for the limits | tile 11,139.83 um2, strip 115,813.33 um2 | whole sign-off of 29a8002 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole sign-off of 29a8002 |
-| strip sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, levels included | whole sign-off of 29a8002 |
+| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, release runs |
+| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, release runs |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,577 at `FIFO_DEPTH` 6 | synthesis, release build |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | synthesis, release build |
+| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +127.0 ps, hold +5.4 ps | tile release run |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +94.1 ps, hold +5.8 ps | strip release run |
+| flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +44.8 ps (the `rst_core_n` bound to `u_tile7`'s first synchronizer stage), hold +33.6 ps; FF setup +261.3 ps, hold +5.8 ps | `make flat-timing`, release build |
+| tile static IR drop, workload power | 0.5% per rail | 0.23% | tile release run |
+| strip static IR drop, workload power | 1.9% per rail | 1.71% (VDD), 1.54% (VSS) | strip release run |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.99% (`u_tile6`), worst VSS 2.14% (`u_tile7`) | `tests/ir_per_tile.py` in `make handoff`, release runs |
+| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | release runs |
+| SLVT share of cells | at most 32% | tile 7.73% (2,923 of 37,835), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, release build |
+| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.1 ps in the tile (`clk_core`); 45.9 ps across the hierarchy (`clk_phy`, SS) | `make tile-clock-report` and `make strip-clock-report`, release build |
+| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps (`clk_phy` 196.9 and 445.7 ps) | the same |
+| coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.1% | release runs |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 30 and 20, strip 30 and 20 | release runs |
+| scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `tests/scan_shift.py` and `make strip-scan-shift`, release build |
+| hand-off views | every view, strip views checked | 24 files with their manifest; the strip's abstract and Liberty views within 1.64 ps of the routed strip (2 ps allowed) | `make handoff`, release build |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks passed | tile release run |
+| strip sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, levels included | strip release run |
 
-Each figure names the commit whose files made it, and the run records in
-`runs/` give the report lines behind it. The tile's figures rest on its
-own whole run; the strip is timed with the tile's Liberty views, so its
-slack leaves out paths inside the tiles; the flat timing row times every
-tile instance's netlist and parasitics under the strip's. The IR figure of each tile instance adds the
-top's drop at the instance, where the strip's analysis draws the tile's
-current at one point, to the tile's own worst drop from its run, and scales
-the sum by 1.25; it is an estimate until the strip is analysed with each
-tile's own grid.
+The tile's figures rest on its own whole run. The strip is timed with the
+tile's Liberty views, so its slack leaves out paths inside the tiles, and
+the flat timing row times every tile instance's netlist and parasitics
+under the strip's. The IR figure of each tile instance comes from a flat
+analysis of the strip's grid with the tile's grid and cells in place of
+every instance (Integration, section Placement and bumps).
+
+## RTL freeze
+
+The RTL is frozen at 2a30e44 and has not changed since. From the freeze on,
+a change to `rtl/` needs a reason from a report, a review or a failing
+test, named in its commit.
+
+## Closed since the first sign-off
+
+- The strip's clock trees: the planned trunks with matched taps were
+  built and compared with the tree builder's trees on the same layout, and
+  the trees were kept for their lower insertion, skew, hold buffers and
+  clock power (Specification, section Clocking; run record "Clock
+  structure and boundary hold").
+- The boundary hold budget: the tile's PHY and TSV inputs take a least
+  delay of -15 ps (Specification, section Least delays), and the strip no
+  longer pads hold ends that meet the margin. The strip went from 3,607
+  hold buffers to 194, 48 of them in the south band instead of 1,070.
+- The loop on a clock net of the strip: the `clk_cfg` gates keep the
+  smallest gate cell (`ICGx1`) instead of `ICGx8DC`, whose clock pin is 15
+  pieces of M1, and the finishing stage fails on any loop.
+- The three reset-stretch mutants of `reset_sync`: the testbench checks the
+  rise of `phy_ready` after each reset pin (Interface, section Resets), and
+  they are caught.
+- A surviving mutant in a tile instance other than channel 0: the map
+  sweep of `repair` covers every channel.
+- Layout stages rerun by the content of their inputs, and the CI checks run
+  side by side.
 
 ## Open points
 
-These are met by the figures above but differ from the plan or leave
-something unchecked:
-
-- The clock trees of the strip are the tree builder's, balanced to the
-  tiles' clock pins, and not the planned trunks along the south band with
-  matched taps. Insertion and skew are within their budgets.
-- The strip holds 3,607 hold buffers, most of them on paths into the
-  tiles' ports, where the tile's minimum-delay budgets ask for more delay
-  than the top's short wires give. The port budgets of the two levels
-  have not been revisited.
-- One loop of wire stands on the clock net `clknet_leaf_10_clk_core` of
-  the strip (run record "Both levels signed off from a clean checkout").
-- Three mutants of the reset stretch counter in `reset_sync` survive the
-  tile's bench, because a shorter stretch shows at no port in a
-  zero-delay simulation (Verification, section What is not checked).
 - A one-slot FIFO slip is not reported when the pointer crossing lies
-  within one cycle of a synchronizer edge and the synchronizer's timing
-  moves by one cycle at the same moment (Interface, section FIFO slips).
-- The strip's DRC deck ran on 240 of the die's 1,200 windows, as
-  sign-off draws them.
+  within the first stage's resolution window and the resolution moves by
+  one cycle at the same moment. No detector on the synchronized pointer
+  can tell it from jitter. A second pointer crossing half a cycle later
+  would, at about 580 cells a tile, and is not in the frozen RTL
+  (Interface, section FIFO slips). The FIFO jitter check lists it as a
+  known miss.
+- A closed channel can toggle a failed TSV lane for two cycles after a map
+  write, while the map does not mark the lane, and in shift (Interface,
+  section Failed TSV lanes). No test checks the lane while closed.
+- The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
+  tile's 126, as sign-off draws them.
 - `make strip-scan-shift` loads every flop and shifts 256 cycles. A full
-  serial shift of the strip passed once and takes 93 minutes.
+  serial shift of the strip passed once, on the build of 29a8002, and
+  takes 93 minutes.
+- The style pass over the flow scripts, constraints, tests and testbench
+  has not been made. Those files are inputs of the release build.
 
 ## Layout of the repository
 
@@ -128,6 +144,12 @@ Every stage, from synthesis to the GDS, reruns when the content of its
 inputs changes. Its stamp holds the hashes of the files it reads with the
 tool's version and settings, so a touched file or a result rebuilt
 byte for byte starts nothing after it.
+
+`make -j2 signoff` rebuilds both levels, runs `signoff` on the tile and
+then on the strip with `--record`, and then the project's own checks
+(`make own-checks`). `make handoff` collects the views for integration in
+`build/handoff/` (Integration, section Hand-off), and `make release` runs
+both levels with `--release` against the committed record.
 
 Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
 `make tile-gds` for the tile, the `strip-` targets for the top,
