@@ -570,18 +570,6 @@ Known limitations
        0.79 mW more clock power. Insertion and skew are within their
        budgets.
      - Specification, section Clocking
-   * - The strip holds 3,607 hold buffers, most of them on paths into the
-       tiles' ports.
-     - The tile's least delays ask for more delay than the top's short
-       wires give, and the port budgets of the two levels have not been
-       revisited.
-     - README, section Open points
-   * - One loop of wire stands on the clock net
-       ``clknet_leaf_10_clk_core``, on M1 at (126.414, 9.873) um.
-     - The router rebuilt it when the net was rerouted alone. A loop joins
-       nothing new, and sign-off's routing and LVS checks found no open
-       or short.
-     - run record "Both levels signed off from a clean checkout"
    * - The strip's DRC deck ran on 240 of the die's 1,200 windows.
      - Sign-off draws that many.
      - README, section Open points
