@@ -1,5 +1,3 @@
-# usage: run by the place-and-route command, with CLOCK_DB naming the strip's database
-# and TILE_LIB_SLOW (or the corner's TILE_LIB_*) the tile's timing view
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow/common/strip_setup.tcl]
 
 proc setting {name default} {

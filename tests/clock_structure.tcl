@@ -1,6 +1,3 @@
-# usage: run by the place-and-route command, one corner a session (CLOCK_CORNER slow, fast or
-# typical), with CLOCK_DB naming the strip's database and CLOCK_PARASITICS the folder of its
-# SS, FF and TT parasitics
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow/common/strip_setup.tcl]
 
 proc setting {name default} {

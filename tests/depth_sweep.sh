@@ -1,6 +1,4 @@
 #!/bin/bash
-# Builds the testbench on a copy of the RTL at every accepted FIFO_DEPTH and
-# runs the workload, phase and slip tests there. Exits 1 on any failure.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

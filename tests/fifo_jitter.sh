@@ -1,11 +1,4 @@
 #!/bin/bash
-# Runs the retiming FIFO testbench with a synchronizer that resolves either
-# way near the clock edge, at several depths, clk_phy phases and seeds, and
-# the listed known miss at each depth.
-# Usage: tests/fifo_jitter.sh [--fault NAME]   (NAME.patch from tests/faults)
-# KNOWN_MISSES lists the cases that must fail as known misses, slot_slip by
-# default. A listed case that passes fails the check, and so does a case off
-# the list that fails.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +9,7 @@ depths=${DEPTHS:-"3 4 6"}
 phases=${PHASES:-"0 1 40 75 110 149 300 470 700 940"}
 seeds=${SEEDS:-"1 2 3"}
 miss_phase=75
+# A listed miss that passes fails the check, as does a failing case off the list.
 known_misses=${KNOWN_MISSES-slot_slip}
 
 if [ "${1:-}" = "--fault" ] && [ -n "${2:-}" ]; then

@@ -1,5 +1,3 @@
-# usage: run by OpenSTA (sta -exit) with FLAT_CORNER (slow or fast), FLAT_STRIP and FLAT_TILE naming the
-# sign-off output folders of the strip and of the tile
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow/common/platform.tcl]
 
 set corner $::env(FLAT_CORNER)

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Runs the strip RTL in the four-state simulator and fails if any control
-# output is unknown once reset has acted.
-# Usage: tests/four_state.sh [--fault NAME]   (NAME.patch from tests/faults)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
