@@ -107,8 +107,9 @@ test, named in its commit.
 - `make strip-scan-shift` loads every flop and shifts 256 cycles. A full
   serial shift of the strip passed once, on the build of 29a8002, and
   takes 93 minutes.
-- The style pass over the flow scripts, constraints, tests and testbench
-  has not been made. Those files are inputs of the release build.
+- The style pass covers the documents and the file headers of the check
+  scripts in `tests/`. The flow scripts, constraints and testbench have
+  not had it, because they are inputs of the release build.
 
 ## Layout of the repository
 
