@@ -241,7 +241,13 @@ and the tile's own run only from its pin.
 
 The test command of the README (``.ci/run``, which runs ``make check``)
 passed 11 of 11 checks at 55accaa, with an empty home folder in a fresh
-checkout and build folder, in 1,580 s beside the strip's release run.
+checkout and build folder, in 1,580 s beside the strip's release run. At
+e392dbe, which drops the file headers of the check scripts, it passed 11
+of 11 again in 1,435 s with the machine to itself, and ``make
+flat-timing`` on the release build gave the same slack as above. The
+strip's bench is the longest check (1,435 s with its mutants), since the
+``repair`` run now takes 68 us instead of 16, so CI is over its aim of 20
+minutes.
 
 Not checked
 -----------
