@@ -233,7 +233,7 @@ package hbm_bench_pkg;
       end
     endfunction
 
-    // write lanes back to a lane-major half; lanes that carry no data must be low
+    // write lanes back to a lane-major half, where lanes that carry no data must be low
     function half_t receive(tsv_t lanes, bit use_other, output bit idle_lanes_high);
       beat_major_t beats;
       idle_lanes_high = 0;
@@ -416,7 +416,7 @@ package hbm_bench_pkg;
       return $sformatf("ch%0d pc%0d", channel, pc);
     endfunction
 
-    // finds the observed bundle in order; only lossable entries may be skipped
+    // finds the observed bundle in order, skipping only entries that may be lost
     function bit match(bundle_t seen, longint cycle, bit lenient, output bundle_t found);
       int position;
       position = -1;
@@ -734,7 +734,7 @@ package hbm_bench_pkg;
       return word ^ (17'd1 << 16);
     endfunction
 
-    // what the PHY drives for the clk_phy edge numbered cycle; ready is phy_ready seen one edge earlier
+    // what the PHY drives for the clk_phy edge numbered cycle, with ready as phy_ready one edge earlier
     function void step(longint cycle, logic ready);
       bundle_t bundle [PCS];
       bundle_t empty;

@@ -1634,7 +1634,7 @@ module hbm_strip_tb;
     set_traffic(TRAFFIC_WORKLOAD);
     wait_core(150);
 
-    // stop clk_phy for four cycles; what follows is garbage until the PHY reset
+    // stop clk_phy for four cycles, which leaves garbage until the PHY reset
     lenient = 1;
     for (int channel = 0; channel < CHANNELS; channel++)
       for (int pc = 0; pc < PCS; pc++)

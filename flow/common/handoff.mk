@@ -1,5 +1,3 @@
-# The views handed to the die's owner. Include this after both levels' stage
-# and backend files, whose variables it uses.
 HANDOFF ?= $(BUILD)/handoff
 STRIP_ROUTED_VIEWS ?= $(STRIP_BUILD)/views_routed
 HANDOFF_CHECK ?= $(BUILD)/verify/check_views

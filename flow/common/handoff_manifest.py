@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Lists every hand-off file with its size and hash, the commit, and the sign-off run that each level rests on."""
-
 import argparse
 import hashlib
 import json

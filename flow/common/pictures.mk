@@ -1,6 +1,4 @@
-# Cells of each level's final layout coloured by unit, for the specification.
-# UNIT_BUILD names the build to draw from, for example a signed-off copy,
-# and UNIT_WORK takes the full-size pictures and the cell count of each unit.
+# UNIT_BUILD may name a signed-off copy of the build
 UNIT_BUILD ?= $(BUILD)
 UNIT_WORK ?= $(BUILD)/pictures
 UNIT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

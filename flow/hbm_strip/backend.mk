@@ -1,5 +1,3 @@
-# The strip's stages after placement. Include this after stages.mk, whose
-# variables and stage macro it uses.
 STRIP_TILE_GDS ?= $(BUILD)/hbm_tile/final/hbm_tile.gds
 STRIP_SIGNOFF ?= $(BUILD)/signoff/hbm_strip
 STRIP_SIGNOFF_JOBS ?= 4
@@ -81,6 +79,6 @@ strip-clock-structure: $(STRIP_FINAL)/hbm_strip.odb
 	  [ $$status -eq 0 ] || { tail -n 5 $(STRIP_BUILD)/logs/clock_structure_$$corner.log; exit 1; }; \
 	done
 
-# one whole run at a time: it needs the tile's whole run for its levels check
+# one whole run at a time, after the tile's whole run that its levels check reads
 strip-signoff: $(STRIP_FINAL)/hbm_strip.gds $(STRIP_FINAL)/hbm_strip.def
 	signoff run signoff/hbm_strip.toml -j $(STRIP_SIGNOFF_JOBS) --out $(STRIP_SIGNOFF)

@@ -1,7 +1,3 @@
-# clock trunks
-# Each clock runs from its pin in the southwest corner to the middle of the
-# south band, then splits in halves three times, so that the path to every
-# tile's tap has the same cells and the same length of wire.
 set cfg_gates [get_cells -hierarchical *u_cfg_gate?u_icg]
 unset_dont_touch $cfg_gates
 set trunk_cell BUFx16f_ASAP7_75t_SL
@@ -75,7 +71,8 @@ proc build_trunk {clock y tap_y} {
     set driver $repeater
   }
 
-  # halves down to one tap a tile
+  # Three splits in halves down to one tap a tile give every tap the same
+  # cells and the same length of wire.
   set nodes [list [list $driver 0 8]]
   set taps {}
   while {[llength $nodes]} {

@@ -93,6 +93,6 @@ tile-clock-report: $(TILE_BUILD)/final/hbm_tile.odb
 	  [ $$status -eq 0 ] || { tail -n 5 $(TILE_BUILD)/logs/clock_$$clock.log; exit 1; }; \
 	done
 
-# one whole run at a time: it takes tens of minutes and most of the memory
+# one whole run at a time, because it takes tens of minutes and most of the memory
 tile-signoff: $(TILE_BUILD)/final/hbm_tile.gds
 	signoff run signoff/hbm_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(TILE_SIGNOFF)

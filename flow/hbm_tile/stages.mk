@@ -1,6 +1,7 @@
-# The place-and-route command comes from the tools include. Its databases can
-# be read only by the same command, so every stage must run with it.
 BUILD ?= build
+
+# The tools include may name another router. Its databases can be read only
+# by the same command, so every stage must run with it.
 PNR ?= openroad -exit
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit
 PICTURE_VERSION ?= openroad -version
