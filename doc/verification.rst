@@ -440,8 +440,8 @@ count in the chain, so chains 0 and 1 are 8 x 3,441 + 1 = 27,529 flops
 long, and chains 2 and 3 are 8 x 2,760 + 1 = 22,081.
 
 A serial shift through 27,529 flops takes 27,785 cycles, and the serial
-run of the strip took 93 minutes with four simulations at once (table
-below). The strip's target therefore uses ``--load``, in which every
+run of the strip takes 93 to 95 minutes with four simulations at once
+(table below). The strip's target therefore uses ``--load``, in which every
 listed flop takes a random bit at the first rising edge through its forced
 scan input (``D`` for a return flop). The forces are released before the
 next edge, and the chains then shift a random pattern for 256 cycles. Each
@@ -516,6 +516,13 @@ and works in ``build/verify/scan_strip``.
      - strip 1,307 and 3,030 of 28,740, tile 9,708 and 10,354 of 39,584,
        per group of chains
      - 284 s
+     - pass
+   * - strip, serial, ``--jobs 4``, final netlists of the release build
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 27,785
+     - strip 101 to 2,997 of 28,740, tile 4,974 to 5,357 of 39,584, per
+       group of chains
+     - 5,685 s
      - pass
 
 Before the cut to the cones the script simulated every cell, and the

@@ -104,9 +104,10 @@ test, named in its commit.
   section Failed TSV lanes). No test checks the lane while closed.
 - The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
   tile's 126, as sign-off draws them.
-- `make strip-scan-shift` loads every flop and shifts 256 cycles. A full
-  serial shift of the strip passed once, on the build of 29a8002, and
-  takes 93 minutes.
+- `make strip-scan-shift` loads every flop and shifts 256 cycles, and is
+  what `make signoff` runs. The full serial shift of the strip, 27,785
+  cycles in 95 minutes, is run by hand (Verification, section Scan shift). It
+  passed on the build of 29a8002 and on the release build.
 - The style pass covers the documents and the file headers of the check
   scripts in `tests/`. The flow scripts, constraints and testbench have
   not had it, because they are inputs of the release build.
