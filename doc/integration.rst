@@ -14,9 +14,10 @@ Hand-off
 ``make handoff`` collects the views of both levels (``hbm_tile`` and
 ``hbm_strip``) in ``build/handoff/``, from the final layouts and from the
 sign-off run of each level in ``build/signoff/``. Those runs must exist and
-have passed. ``TILE_SIGNOFF`` and ``STRIP_SIGNOFF`` name other runs, and
-the views of Release 1.0 were collected from its release runs
-(``build/release/``). ``LEVEL`` stands for either level.
+have passed. ``TILE_SIGNOFF`` and ``STRIP_SIGNOFF`` name other runs. The
+views of Release 1.0 were collected from the record runs of its build, in
+``build/signoff/`` (run record "Release 1.0 from one clean checkout, in
+order"). ``LEVEL`` stands for either level.
 
 =========================  ==========================================  ==========================================
 view                       target that builds it                       path under ``build/handoff/``

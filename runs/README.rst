@@ -191,3 +191,43 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 26,654 cells, die 115,813.33 um2
      - Release 1.0: both levels signed off after closure
+   * - tile whole sign-off, in-order release, ``--record``
+     - e4c845a
+     - GDS, whole sign-off (PASS)
+     - +127.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (36 of 126 windows)
+     - 6,814 um2 cells, die 11,139.83 um2, 64.3%
+     - Release 1.0 from one clean checkout, in order
+   * - strip whole sign-off, in-order release, ``--record``
+     - e4c845a
+     - GDS, whole sign-off (PASS)
+     - +94.1
+     - 0
+     - +5.8
+     - 0
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, die 115,813.33 um2
+     - Release 1.0 from one clean checkout, in order
+   * - tile release run, in-order release, ``--release``
+     - e4c845a
+     - GDS, whole sign-off (PASS)
+     - +127.0
+     - 0
+     - +5.4
+     - 0
+     - 0 (36 of 126 windows)
+     - 6,814 um2 cells, die 11,139.83 um2, 64.3%
+     - Release 1.0 from one clean checkout, in order
+   * - strip release run, in-order release, ``--release``
+     - e4c845a
+     - GDS, whole sign-off (PASS)
+     - +94.1
+     - 0
+     - +5.8
+     - 0
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, die 115,813.33 um2
+     - Release 1.0 from one clean checkout, in order

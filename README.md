@@ -17,20 +17,21 @@ The routed `hbm_tile` (81.4 x 136.9 um; PHY pins on the south edge, TSV pins
 on the north edge). The routed strip, 740.8 x 156.3 um, is in
 `doc/images/hbm_strip_routed.png`.
 
-**Release 1.0.** `hbm_tile` and `hbm_strip` each passed a whole `signoff`
-run with `--release` (SIGNOFF PASS) on a build from one clean checkout,
-with nothing pending. Every figure below comes from that build, made from
-the files of commit bd8ad5e; the release runs judged it at commit 761659f,
-which adds the map sweep over every channel, the ordering of the two
-levels' runs and the recorded figures. In the `make signoff` run before
-them, the strip's run had started before the tile's had ended and failed
-its levels check, and it counted no power inside the tiles; `make signoff`
-now runs the strip after the tile. The run record is "Release 1.0: both
-levels signed off after closure".
+**Release 1.0.** From one clean checkout of commit e4c845a in an empty
+build folder, `make signoff`, then `make handoff`, then the `--release`
+runs of both levels ran in that order, and each gave SIGNOFF PASS with
+nothing pending; every project check passed. Every figure below comes
+from that build and its runs, made from the files of e4c845a (run record
+"Release 1.0 from one clean checkout, in order"). The first release build
+(run record "Release 1.0: both levels signed off after closure"), built
+from bd8ad5e and judged at 761659f, gave the same figures, and the
+documents cite it. The files of 761659f and e4c845a differ in comments
+and documents alone. The hand-off views come from
+`make handoff` on the build (Integration, section Hand-off).
 
 ## Targets and results
 
-"Release build" below is the build and runs of that record.
+"Release build" below is the build of e4c845a and its runs.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ levels signed off after closure".
 | flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +44.8 ps (the `rst_core_n` bound to `u_tile7`'s first synchronizer stage), hold +33.6 ps; FF setup +261.3 ps, hold +5.8 ps | `make flat-timing`, release build |
 | tile static IR drop, workload power | 0.5% per rail | 0.23% | tile release run |
 | strip static IR drop, workload power | 1.9% per rail | 1.71% (VDD), 1.54% (VSS) | strip release run |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.99% (`u_tile6`), worst VSS 2.14% (`u_tile7`) | `tests/ir_per_tile.py` in `make handoff`, release runs |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.99% (`u_tile6`), worst VSS 2.14% (`u_tile7`) | `tests/ir_per_tile.py` in `make handoff`, release build |
 | die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | release runs |
 | SLVT share of cells | at most 32% | tile 7.73% (2,923 of 37,835), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, release build |
 | clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.1 ps in the tile (`clk_core`); 45.9 ps across the hierarchy (`clk_phy`, SS) | `make tile-clock-report` and `make strip-clock-report`, release build |
@@ -107,10 +108,17 @@ test, named in its commit.
 - `make strip-scan-shift` loads every flop and shifts 256 cycles, and is
   what `make signoff` runs. The full serial shift of the strip, 27,785
   cycles in 95 minutes, is run by hand (Verification, section Scan shift). It
-  passed on the build of 29a8002 and on the release build.
-- The style pass covers the documents and the file headers of the check
-  scripts in `tests/`. The flow scripts, constraints and testbench have
-  not had it, because they are inputs of the release build.
+  passed on the build of 29a8002 and on the first release build, and was
+  not run on the release build of e4c845a.
+- The test command takes about 24 minutes on the machine's 15 cores, over
+  its aim of 20. The longest check is the strip's bench with its mutants,
+  since the map sweep of `repair` covers every channel (run record
+  "Release 1.0: both levels signed off after closure").
+- The style pass covers the documents and the comments of `tests/`,
+  `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
+  grid stage that strings two clauses with a semicolon. The grid and
+  floorplan stages were left as they were, so that they stay unchanged
+  since before the first runs (Specification, section Grid sizing).
 
 ## Layout of the repository
 
