@@ -6,6 +6,8 @@ include flow/hbm_tile/stages.mk
 include flow/hbm_tile/backend.mk
 include flow/hbm_strip/stages.mk
 include flow/hbm_strip/backend.mk
+include flow/common/eco.mk
+include flow/common/eco_checks.mk
 include flow/common/handoff.mk
 include flow/common/pictures.mk
 
@@ -35,7 +37,8 @@ early-strip: strip-place
 depth-sweep:
 	bash tests/depth_sweep.sh
 
-# every level from a clean checkout, then the whole sign-off and the project's own checks
+# every level from a clean checkout, the ECO of Release 1.1, then the whole sign-off of
+# Release 1.1 and the project's own checks on its build
 SIGNOFF_JOBS ?= 4
 
 # With make -j 2 the tile's run starts as soon as the tile is built, while
@@ -52,7 +55,7 @@ signoff-strip: strip-gds signoff-tile
 STRIP_IR_RUN ?= $(BUILD)/signoff/hbm_strip
 
 # the release bars compare the figures with the committed record: run after make signoff
-release: release-tile release-strip
+release: release-tile-eco release-strip-eco
 
 release-tile:
 	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_tile
@@ -60,8 +63,15 @@ release-tile:
 release-strip:
 	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_strip
 
-signoff: signoff-tile signoff-strip
+signoff: signoff-tile-eco signoff-strip-eco
+	$(MAKE) own-checks-eco
+
+# Release 1.0, as it was signed off
+.PHONY: signoff-1.0 release-1.0
+signoff-1.0: signoff-tile signoff-strip
 	$(MAKE) own-checks
+
+release-1.0: release-tile release-strip
 
 # the project's own checks on the signed-off build
 own-checks:
@@ -86,13 +96,17 @@ strip-scan-shift:
 	  --load --jobs $(SCAN_JOBS) --work $(BUILD)/verify/scan_strip
 
 # flat timing: every tile instance's netlist and parasitics under the strip's
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_STRIP_RUN ?= $(BUILD)/signoff/hbm_strip
+FLAT_TILE_RUN ?= $(BUILD)/signoff/hbm_tile
+
 .PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(BUILD)/flat
+	@mkdir -p $(FLAT_OUT)
 	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner FLAT_STRIP=$(abspath $(BUILD)/signoff/hbm_strip) FLAT_TILE=$(abspath $(BUILD)/signoff/hbm_tile) \
-	    sta -no_init -no_splash -threads 4 -exit tests/flat_timing.tcl > $(BUILD)/flat/$$corner.log 2>&1; \
-	  status=$$?; grep -h '^flat\|^FLAT' $(BUILD)/flat/$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	  FLAT_CORNER=$$corner FLAT_STRIP=$(abspath $(FLAT_STRIP_RUN)) FLAT_TILE=$(abspath $(FLAT_TILE_RUN)) \
+	    sta -no_init -no_splash -threads 4 -exit tests/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1; \
+	  status=$$?; grep -h '^flat\|^FLAT' $(FLAT_OUT)/$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
 # pictures of the README, made from a level's final layout

@@ -29,3 +29,18 @@ hbm_tile,setup_slack_ns,0.127018
 hbm_tile,synth_cells,24577
 hbm_tile,timed_endpoints,51090
 hbm_tile,wire_length_um,232600
+hbm_tile_eco,bench_cycles_per_100_bursts,200
+hbm_tile_eco,bench_read_latency_cycles,6
+hbm_tile_eco,cell_area_um2,6872.91
+hbm_tile_eco,core_area_um2,10673
+hbm_tile_eco,die_area_um2,11139.8
+hbm_tile_eco,excepted_endpoints,2796
+hbm_tile_eco,exceptions,8
+hbm_tile_eco,hold_slack_ns,0.005449
+hbm_tile_eco,max_delays_ns,0.941176
+hbm_tile_eco,period_ns,0.941176
+hbm_tile_eco,power_mw,20.693
+hbm_tile_eco,setup_slack_ns,0.126878
+hbm_tile_eco,synth_cells,24663
+hbm_tile_eco,timed_endpoints,50786
+hbm_tile_eco,wire_length_um,235310

@@ -165,7 +165,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--strip", default="build/signoff/hbm_strip/ir", help="the strip's sign-off ir folder")
     parser.add_argument("--tile", default="build/signoff/hbm_tile/ir", help="the tile's sign-off ir folder")
-    parser.add_argument("--config", default="signoff/hbm_strip.toml", help="the strip's sign-off configuration")
+    parser.add_argument("--config", default="signoff/hbm_strip.common.toml", help="the strip's sign-off settings with its bumps")
     parser.add_argument("--work", default="build/ir_per_tile", help="folder of the strip's own analysis")
     parser.add_argument("--reuse", action="store_true", help="read the analysis already in --work")
     parser.add_argument("--threads", type=int, default=2, help="threads of each of the two strip sessions")

@@ -14,14 +14,23 @@ TAIL_LINES = 30
 
 # name, cores, checks that must pass first, command
 # Longer checks stand first, because a free core goes to the first check that is ready.
+# The benches of Release 1.1 run with coverage and mutants. Those of the frozen
+# Release 1.0 run their tests alone, since neither its RTL nor its bench changes.
 CHECKS = [
-    ("bench_strip", 4, [],
-     ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench,coverage,mutants",
-      "-j", SIGNOFF_CORES, "--out", "build/check/bench_strip"]),
+    ("eco_sources", 1, [], ["make", "eco-sources"]),
+    ("bench_strip_eco", 6, ["eco_sources"],
+     ["signoff", "run", "signoff/hbm_strip_eco.toml", "--only", "lock,design,bench,coverage,mutants",
+      "-j", "6", "--out", "build/check/bench_strip_eco"]),
+    ("bench_tile_eco", 5, ["eco_sources"],
+     ["signoff", "run", "signoff/hbm_tile_eco.toml", "--only", "lock,design,bench,coverage,mutants",
+      "-j", "5", "--out", "build/check/bench_tile_eco"]),
     ("tile_placement", 4, [], ["make", "tile-place"] + TOOL_THREADS),
-    ("bench_tile", 4, [],
-     ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench,coverage,mutants",
-      "-j", SIGNOFF_CORES, "--out", "build/check/bench_tile"]),
+    ("bench_strip", 2, [],
+     ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench",
+      "-j", "2", "--out", "build/check/bench_strip"]),
+    ("bench_tile", 2, [],
+     ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench",
+      "-j", "2", "--out", "build/check/bench_tile"]),
     ("strip_synthesis", 4, [], ["make", "synth-strip"] + TOOL_THREADS),
     ("tile_views", 4, ["tile_placement"], ["make", "tile-views"] + TOOL_THREADS),
     ("tile_equivalence", 4, ["tile_placement"],

@@ -2,6 +2,7 @@
 """Shifts a random pattern through every scan chain of a stitched netlist."""
 
 import argparse
+import collections
 import os
 import random
 import re
@@ -191,7 +192,7 @@ def start_nets(design, chains):
 
 # The top's cone is cut first with the macro outputs that its chains leave by,
 # and again whenever it reaches another macro output.
-def reduce_to_cones(top, top_chains, modules, module_chains):
+def reduce_to_cones(top, top_chains, modules, module_chains, watched=()):
     outputs = {cell: [] for cell in modules}
     kept = {}
     while True:
@@ -200,7 +201,8 @@ def reduce_to_cones(top, top_chains, modules, module_chains):
             start = start_nets(module, module_chains.get(cell, [])) + outputs[cell]
             kept[cell], seen, _ = scan_cone(module, start, {}, {})
             needed[cell] = sorted(seen & input_bits(module))
-        kept[top["name"]], _, asked = scan_cone(top, start_nets(top, top_chains), modules, needed)
+        start = start_nets(top, top_chains) + list(watched)
+        kept[top["name"]], _, asked = scan_cone(top, start, modules, needed)
         grown = False
         for cell, pins in asked.items():
             own = {f"scan_out[{chain['index']}]" for chain in module_chains.get(cell, [])}
@@ -210,6 +212,49 @@ def reduce_to_cones(top, top_chains, modules, module_chains):
                 grown = True
         if not grown:
             return kept
+
+
+# Only * and ? are wild, so that a pattern can name bits in brackets as the
+# netlist writes them. A pattern matches a bit or its whole port.
+def ports_held_low(design, patterns):
+    bits = {}
+    unmatched = []
+    for text in patterns:
+        pattern = re.compile(re.escape(text).replace(r"\*", ".*").replace(r"\?", "."))
+        found = [bit for port, (direction, port_bits) in design["ports"].items() if direction == "output"
+                 for bit in port_bits if pattern.fullmatch(port) or pattern.fullmatch(bit)]
+        if not found:
+            unmatched.append(text)
+        bits.update(dict.fromkeys(found))
+    return sorted(bits, key=natural_key), unmatched
+
+
+# flops that reach a net through logic alone, as (instance of a macro or None, flop)
+def flops_behind(top, modules, net):
+    found = set()
+    seen = set()
+    inputs = {cell: input_bits(module) for cell, module in modules.items()}
+    nets = [(None, net)]
+    while nets:
+        instance, net = nets.pop()
+        if (instance, net) in seen or net is None:
+            continue
+        seen.add((instance, net))
+        design = modules[top["cells"][instance]] if instance else top
+        if net not in design["drivers"]:
+            if instance and net in inputs[top["cells"][instance]]:
+                nets.append((None, top["pins"][instance].get(net)))
+            continue
+        name, pin = design["drivers"][net]
+        cell = design["cells"][name]
+        pins = design["pins"][name]
+        if cell in modules:
+            nets.append((name, pin))
+        elif "CLK" in pins:
+            found.add((instance, name))
+        else:
+            nets += [(instance, pins[pin]) for pin in pins if pin not in DRIVEN_PINS]
+    return found
 
 
 def write_reduced(design, kept, work):
@@ -430,7 +475,7 @@ def through_chain(top, modules, cell, chain, broken):
     return record
 
 
-def write_bench(path, top, ports, chains, chain_count, cycles, pattern_file, loads):
+def write_bench(path, top, ports, chains, chain_count, cycles, pattern_file, loads, watched=()):
     lines = ["`timescale 1ns/10ps", "module scan_tb;", f"  reg [{chain_count - 1}:0] pattern [0:{cycles - 1}];",
              "  reg clk = 0;", f"  reg [{chain_count - 1}:0] scan_in_bits = 0;", "  integer cycle;"]
     connections = []
@@ -449,6 +494,12 @@ def write_bench(path, top, ports, chains, chain_count, cycles, pattern_file, loa
             connections.append(f".{name}({width}'d0)")
     lines.append(f"  {top} dut (" + ",\n    ".join(connections) + ");")
     lines.append(f"  always #{PERIOD_NS / 2} clk = !clk;")
+
+    # every settled value of the ports held low, from time 0 on
+    if watched:
+        lines.append(f"  wire [{len(watched) - 1}:0] held_low = {{" + ",\n    ".join(watched) + "};")
+        lines.append("  initial $strobe(\"l %0.3f %b\", $realtime, held_low);")
+        lines.append("  always @(held_low) $strobe(\"l %0.3f %b\", $realtime, held_low);")
 
     # Every flop takes its load at the first rising edge. Its data input is
     # forced with the inverse of the wanted QN and released before the next
@@ -494,6 +545,17 @@ def lag_seen(observed, pattern):
     return None
 
 
+# Cycle n runs from rising edge n - 1 to rising edge n; cycle 0 ends at the
+# first edge, the load with --load.
+def shift_cycle(time_ns):
+    edge = PERIOD_NS / 2
+    return 0 if time_ns < edge - 1e-6 else int((time_ns - edge + 1e-6) // PERIOD_NS) + 1
+
+
+def cycle_place(cycle):
+    return "before edge 0" if cycle == 0 else f"after edge {cycle - 1}"
+
+
 def macro_argument(text):
     match = re.fullmatch(r"(\w+)=([^,]+),([^,]+)", text)
     if not match:
@@ -518,6 +580,9 @@ def main():
                         help="load every flop at the first edge, then shift for a fixed number of cycles")
     parser.add_argument("--only", type=int, nargs="+", help="chains to check, all by default")
     parser.add_argument("--jobs", type=int, default=1, help="simulations at once, each with its own chains")
+    parser.add_argument("--low-in-shift", nargs="+", default=[], metavar="PORT",
+                        help="output ports of the top (glob, * and ? only) that must be low in every cycle "
+                             "with scan_en high")
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -547,6 +612,15 @@ def main():
     for design in list(modules.values()) + [top]:
         split_macro_pins(design, modules)
         find_drivers(design, modules)
+
+    # ports held low in shift
+    held_low, unmatched = ports_held_low(top, arguments.low_in_shift)
+    if unmatched:
+        print(f"FAIL: no output port of {top['name']} matches {', '.join(unmatched)}")
+        return 1
+    if held_low and top["ports"].get("scan_en", ("",))[0] != "input":
+        print(f"FAIL: {top['name']} has no scan_en input to hold its ports low with")
+        return 1
 
     # chains of the top, then those through the macros
     top_list = read_chains(arguments.chains)
@@ -599,9 +673,27 @@ def main():
     groups = [[] for _ in range(max(1, min(arguments.jobs, len(chains))))]
     for chain in sorted(chains, key=lambda chain: -chain["length"]):
         min(groups, key=lambda group: sum(member["length"] for member in group)).append(chain)
+
+    # Each port held low goes with the group that shifts most of the flops
+    # behind it, so that the load reaches them; a port without any goes with
+    # the lightest group.
+    chain_of = {(None, flop): chain["index"] for chain in top_list for flop in chain["flops"]}
+    for cell, macro_list in module_chains.items():
+        chain_of.update({(cell, flop): chain["index"] for chain in macro_list for flop in chain["flops"]})
+    group_of = {chain["index"]: number for number, group in enumerate(groups) for chain in group}
+    lightest = min(range(len(groups)), key=lambda number: sum(chain["length"] for chain in groups[number]))
+    watched = [[] for _ in groups]
+    for bit in held_low:
+        votes = collections.Counter()
+        for instance, flop in flops_behind(top, modules, bit):
+            index = chain_of.get((top["cells"][instance] if instance else None, flop))
+            if index in group_of:
+                votes[group_of[index]] += 1
+        watched[votes.most_common(1)[0][0] if votes else lightest].append(bit)
+
     builds = []
     folders = []
-    for group in groups:
+    for group, group_watched in zip(groups, watched):
         indices = sorted(chain["index"] for chain in group)
         folder = work
         if len(groups) > 1:
@@ -611,7 +703,7 @@ def main():
         top_group += [{"index": chain["index"], "flops": []} for chain in group if "through" in chain]
         module_group = {name: [chain for chain in macro_list if chain["index"] in indices]
                         for name, macro_list in module_chains.items()}
-        kept = reduce_to_cones(top, top_group, modules, module_group)
+        kept = reduce_to_cones(top, top_group, modules, module_group, group_watched)
         netlists = []
         sizes = []
         for design in [top] + list(modules.values()):
@@ -620,10 +712,12 @@ def main():
                 continue
             sizes.append(f"{design['name']} {len(kept[design['name']])} of {len(design['cells'])}")
             netlists.append(write_reduced(design, kept[design["name"]], folder))
-        print(f"chains {', '.join(str(index) for index in indices)}: cells kept, {', '.join(sizes)}")
+        print(f"chains {', '.join(str(index) for index in indices)}: cells kept, {', '.join(sizes)}"
+              + (f"; {len(group_watched)} ports held low" if group_watched else ""))
         models = write_cell_models(cells_used(netlists), model_dir, folder)
         bench = os.path.join(folder, "scan_tb.v")
-        write_bench(bench, arguments.top, top["ports"], group, chain_count, cycles, pattern_file, loads)
+        write_bench(bench, arguments.top, top["ports"], group, chain_count, cycles, pattern_file, loads,
+                    group_watched)
         program = os.path.join(folder, "scan_tb.vvp")
         builds.append((["iverilog", "-g2012", "-s", "scan_tb", "-o", program, bench] + netlists + models,
                        os.path.join(folder, "build.log")))
@@ -638,8 +732,11 @@ def main():
 
     observed = {}
     states = {}
-    for group, folder in zip(groups, folders):
+    first_high = {}
+    first_one = {}
+    for group, folder, group_watched in zip(groups, folders, watched):
         outputs = []
+        samples = 0
         with open(os.path.join(folder, "run.log")) as handle:
             for line in handle:
                 words = line.split()
@@ -647,6 +744,17 @@ def main():
                     outputs.append(words[1])
                 elif words[:1] == ["q"]:
                     states[(int(words[1]), int(words[2]))] = words[3]
+                elif words[:1] == ["l"] and len(words[2]) == len(group_watched):
+                    samples += 1
+                    cycle = shift_cycle(float(words[1]))
+                    for bit, value in zip(group_watched, words[2]):
+                        if value != "0" and bit not in first_high:
+                            first_high[bit] = (cycle, value)
+                        if value == "1" and bit not in first_one:
+                            first_one[bit] = cycle
+        if group_watched and not samples:
+            print(f"FAIL: no values of the ports held low, see {folder}/run.log")
+            return 1
         if len(outputs) != cycles:
             print(f"FAIL: the simulation stopped after {len(outputs)} of {cycles} cycles, "
                   f"see {folder}/run.log")
@@ -698,12 +806,32 @@ def main():
         if flops_wrong:
             print(f"  {len(flops_wrong)} of {length} flops hold the wrong bit, first {flops_wrong[0]}")
 
+    # ports held low, over every cycle from time 0 to the end
+    if held_low:
+        patterns = ", ".join(arguments.low_in_shift)
+        position = {bit: number for number, bit in enumerate(held_low)}
+        offenders = sorted(first_high, key=lambda bit: (first_high[bit][0], position[bit]))
+        if not offenders:
+            print(f"pass low in shift: {len(held_low)} ports ({patterns}) low from time 0 through "
+                  f"all {cycles} edges")
+        else:
+            bit = offenders[0]
+            cycle, value = first_high[bit]
+            print(f"FAIL low in shift: {bit} is {value} in cycle {cycle} ({cycle_place(cycle)}), "
+                  f"{len(offenders)} of {len(held_low)} ports ({patterns}) not low in some cycle")
+            if value != "1" and first_one:
+                one = min(first_one, key=lambda other: (first_one[other], position[other]))
+                print(f"  first 1: {one} in cycle {first_one[one]} ({cycle_place(first_one[one])}), "
+                      f"{len(first_one)} ports 1 in some cycle")
+
     if arguments.load:
         print(f"{len(chains)} chains, 1 load and {cycles - 1} shift cycles, {time.time() - started:.0f} s")
     else:
         print(f"{len(chains)} chains, {cycles} shift cycles, {time.time() - started:.0f} s")
-    print("SCAN SHIFT PASS" if not failed else f"SCAN SHIFT FAIL: {len(failed)} chains")
-    return 1 if failed else 0
+    problems = [f"{len(failed)} chains"] if failed else []
+    problems += [f"{len(first_high)} ports not low"] if first_high else []
+    print("SCAN SHIFT PASS" if not problems else f"SCAN SHIFT FAIL: {', '.join(problems)}")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":
