@@ -187,6 +187,61 @@ the design as stated.
        edge, and no TSV read captured at the first 12 ``clk_core`` edges
        may reach the PHY (Interface, section Resets).
 
+Release 1.1 ECO
+---------------
+
+A reading of the Release 1.1 ECO plan and the requirements of that release
+found these cases. The plan then closed the lanes with an AND gate at each
+port that took ``(enable || tsv_wr_valid) && !scan_en``. The fixes are in
+the plan as it stands (Specification, section Release 1.1 ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - E1
+     - A port gate that closes the lanes races the new lane data. A
+       ``MODE`` write clears ``ENABLE`` in mid-burst. On the first edge the
+       enable register falls and half A leaves with its valid. On the
+       second edge the valid falls and the lane registers load half B. At
+       the slow corner, a lane's new data reaches its gate 245 to 288 ps
+       after the clock edge and the gate's close 325 ps or later, so every
+       lane whose bit of half B is 1 pulses high for 40 to 110 ps in a cycle
+       in which the lanes must be low. With no valid half on the first
+       edge, the lanes show the FIFO's output for 100 to 140 ps there.
+     - medium
+     - The lane registers load 0 while the enable register is clear, so a
+       closed channel's ports come from registers that hold 0 and close on
+       the same edge as the valid. The port gate takes only ``!scan_en``,
+       which each mode holds. 304 more gates, 655 cells in all.
+     - equivalence of the lane registers' next state in the ECO's
+       sign-off (``equiv``, ``rtl``), and the testbench's check of every
+       write lane at every ``clk_core`` edge of a closed channel
+       (Verification, section Release 1.1)
+   * - E2
+     - After ``rst_cfg_n`` the maps mark no lane. If software sets
+       ``ENABLE`` before it writes ``MAP0`` to ``MAP5``, every TSV that was
+       marked failed before the reset carries its data lane from the
+       opening edge on. The Interface named only a map written while the
+       channel is open as depending on software order.
+     - low
+     - The Interface (section Failed TSV lanes) names both cases, and the
+       Integration document's reset sequence requires every map to be
+       written before ``ENABLE`` is set.
+     - the documents. No test opens a channel with its maps at reset
+       value
+
+The reading found no failing case in the timing and area budgets or in
+open-channel operation. It did not cover strip timing with the ECO's
+views, gate-level simulation with delays, scan capture cycles, power-up
+before the resets act, or power and drop, which the sign-off runs of the
+release judge.
+
 Noted without a change
 ----------------------
 

@@ -470,9 +470,12 @@ cycle late. A reset that falls while a read burst is crossing may cut it
 after half A has reached the PHY. All other bursts arrive whole and in
 order.
 
-``MODE.ENABLE`` must be cleared before a map is changed. After
-``rst_cfg_n`` the maps are at their reset value and ``MODE.ENABLE`` is
-low, so steps 2 and 3 are repeated. ``rst_core_n`` or ``rst_phy_n`` alone
+``MODE.ENABLE`` must be cleared before a map is changed, and every map
+must be written before ``MODE.ENABLE`` is set. After ``rst_cfg_n`` the maps
+are at their reset value, which marks no lane, and ``MODE.ENABLE`` is low,
+so steps 2 and 3 are repeated in that order. From Release 1.1 a closed
+channel drives no write lane, so these two rules are what keeps a failed
+TSV quiet (Interface, section Failed TSV lanes). ``rst_core_n`` or ``rst_phy_n`` alone
 keeps the mode and maps.
 
 Scan
@@ -542,15 +545,19 @@ Known limitations
        in the chains and a half-cycle path, and it is not in the frozen
        RTL.
      - Interface, section FIFO slips
-   * - A failed TSV write lane can toggle on a closed channel for two
-       ``clk_core`` cycles after the map write that marks it, while no map
-       marks it (after ``rst_cfg_n`` until the maps are written again),
-       and while ``scan_en`` is high.
-     - ``MODE.ENABLE`` gates the write valid, the die selects and the
-       command fields but not the write lanes, a mark passes three
-       registers, and the lane registers are in the chains. In the first
-       two cases the lane stays quiet if the PHY holds
-       ``phy_pcN_wr_data`` steady while ``phy_ready`` is low.
+   * - In Release 1.0, a failed TSV write lane can toggle on a closed
+       channel for two ``clk_core`` cycles after the map write that marks
+       it, while no map marks it (after ``rst_cfg_n`` until the maps are
+       written again), and while ``scan_en`` is high. Release 1.1 holds
+       the lanes of a closed channel low, and every lane low in shift.
+     - In 1.0, ``MODE.ENABLE`` gates the write valid, the die selects and
+       the command fields but not the write lanes, a mark passes three
+       registers, and the lane registers are in the chains.
+     - Interface, section Failed TSV lanes
+   * - In Release 1.1, a map written while its channel is open can still
+       drive a newly marked TSV for two ``clk_core`` cycles.
+     - A mark passes three registers. Software clears ``MODE.ENABLE``
+       first, as the reset sequence requires.
      - Interface, section Failed TSV lanes
    * - A map written while its channel is enabled is not verified.
      - Software clears ``MODE.ENABLE`` first, as the reset sequence

@@ -59,7 +59,8 @@ Scan
      - description
    * - ``scan_en``
      - both
-     - scan enable (1 shifts all chains and opens all clock gates)
+     - scan enable (1 shifts all chains and opens all clock gates, and
+       from Release 1.1 holds every TSV write lane low)
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - ``hbm_tile``
      - chains 0 and 1 hold ``clk_core`` flops, chains 2 and 3 ``clk_phy`` flops
@@ -341,8 +342,8 @@ on ``tsv_pcN_row_cmd`` (bits 20:0 of the word) or ``tsv_pcN_col_cmd``
 (bits 12:0), with bit ``sid`` of ``tsv_pcN_row_sel`` or ``tsv_pcN_col_sel``
 set, in the TSV cycle that matches its PHY cycle. In a TSV cycle without a
 command, in reset and while the channel is closed, the select is zero and
-the command field is zero. The write lanes are not cleared when
-``tsv_pcN_wr_valid`` is low, and ``phy_pcN_rd_first`` is low whenever
+the command field is zero. The write lanes of an open channel are not
+cleared when ``tsv_pcN_wr_valid`` is low, and ``phy_pcN_rd_first`` is low whenever
 ``phy_pcN_rd_valid`` is low.
 
 With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped, and the
@@ -376,28 +377,58 @@ Failed TSV lanes
 
 A write TSV lane that the tile's map marks failed is driven low in every
 ``clk_core`` cycle, with ``MODE.ENABLE`` low or high and in reset, because
-the tile clears all three of its source selects. ``MODE.ENABLE`` gates
-``tsv_pcN_wr_valid``, the die selects and the command fields but not the
-write lanes, so all other write lanes carry the write FIFO's output in each
-cycle, valid or not. A failed read TSV lane is captured but taken by
-no data lane.
+the tile clears all three of its source selects. A failed read TSV lane is
+captured but taken by no data lane.
+
+From Release 1.1, every write lane of a closed channel is low as well, so
+that no failed TSV is driven while software changes the maps. The lanes
+close on the second ``clk_core`` edge after ``MODE`` changes to
+``ENABLE = 0``, the edge from which the channel's write valid and selects
+are low (section Requests that meet). They open on the second
+``clk_core`` edge after ``MODE`` changes to ``ENABLE = 1``, the first edge
+on which a write half can leave with its valid. While the channel is open,
+every lane that the map does not mark carries the write FIFO's output in
+each cycle, valid or not. The lanes of a closed channel come from
+registers that hold 0, so they do not pulse at the close. Every write lane
+is low in every cycle in which ``scan_en`` is high.
 
 A mark takes effect on the third ``clk_core`` edge after ``MAPk`` changes,
 because the tile registers the map, then the lane selects, then the lane.
-Up to then the lane carries its data lane under the old map, and that data
-follows ``phy_pcN_wr_data`` whether or not ``phy_ready`` is high. A closed
-channel can therefore toggle a failed TSV, which is a known limitation of
-the tile:
+Software clears ``MODE.ENABLE`` before it writes a map, and writes every
+map before it sets ``MODE.ENABLE`` (Integration, section Reset sequence),
+so a lane that a new map marks is already low. Two cases depend on
+software keeping that order. A map written while the channel is open can
+drive the newly failed TSV for two ``clk_core`` cycles, with data that
+follows ``phy_pcN_wr_data`` whether or not ``phy_ready`` is high. A channel
+opened before its maps are written after ``rst_cfg_n`` steers with the
+all-ones maps, which mark no lane, so a failed TSV carries data from the
+second edge after the ``MODE`` write.
 
-- for two ``clk_core`` cycles after a map write that marks the lane,
-- while the map does not mark the lane, for example after ``rst_cfg_n``
-  has returned every ``MAPk`` to all ones, until software writes the maps
-  again,
-- while ``scan_en`` is high, because the lane registers are in the scan
-  chains.
+.. list-table::
+   :header-rows: 1
 
-In the first two cases the failed TSV is quiet only if the PHY holds
-``phy_pcN_wr_data`` steady while ``phy_ready`` is low.
+   * - reset
+     - write lanes
+   * - ``rst_core_n`` or ``rst_phy_n`` alone
+     - mode and maps are kept. An open channel's lanes carry the write
+       FIFO's output, which the reset does not clear, and its failed lanes
+       stay low. A closed channel's lanes stay low.
+   * - ``rst_cfg_n`` alone
+     - ``MODE`` and every ``MAPk`` return to their reset values on the same
+       edge in each slice. The lanes close on the second ``clk_core`` edge
+       after that, one edge before the all-ones maps reach them, so no
+       failed TSV is driven on the way. They stay low until software
+       sets ``MODE.ENABLE`` again, which it does after it has written the
+       maps.
+
+In Release 1.0, ``MODE.ENABLE`` gated ``tsv_pcN_wr_valid``, the die
+selects and the command fields but not the write lanes, and nothing
+followed the lane registers, which are in the scan chains. A closed
+channel of Release 1.0 can therefore toggle a failed TSV for two
+``clk_core`` cycles after a map write that marks it, while no map marks
+it (after ``rst_cfg_n`` until the maps are written again), and while
+``scan_en`` is high. In the first two cases the TSV is quiet only if the
+PHY holds ``phy_pcN_wr_data`` steady while ``phy_ready`` is low.
 
 Registers
 ---------
@@ -488,7 +519,8 @@ Requests that meet
        changes no later than the edge that raises ``bvalid``), commands and
        write halves leave the TSV side with selects and valid low, and read
        halves are discarded. ``phy_ready`` falls within five ``clk_phy``
-       cycles.
+       cycles. From Release 1.1 the write lanes are low from the same
+       edge (section Failed TSV lanes).
        Halves captured before the second edge still reach the PHY, so a
        burst cut by the close can deliver a lone half. Only a reset makes
        the tile discard read halves up to the next half marked first.

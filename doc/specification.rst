@@ -810,3 +810,105 @@ strip's own logic comes to 12,164 to 13,340 cells, depending on its
 constraints, against the planned 12,000. The counts are given in the run
 records, section First synthesis and FIFO depth. The limits hold twice the
 planned cells of each level as a ceiling.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 holds the TSV write lanes of a closed channel low, and every
+write lane low in scan shift. It is made as an ECO on the routed tile of
+Release 1.0. The strip's own layout does not change, and only the tile's
+GDS and views inside it do. The frozen RTL, testbench and flow scripts
+stay as they are, so ``make`` still rebuilds the 1.0 databases. The RTL and
+testbench changes are the patches in ``eco/``, which the build applies to a
+copy, and the patched RTL is synthesized only as the reference for
+equivalence.
+
+Logic change
+~~~~~~~~~~~~
+
+Each of the 152 lane registers of a pseudo-channel (``lanes`` of
+``write_steering``) loads its steered data only while the tile's enable
+register (``enable``, the register of ``cfg_enable``) is set, and loads 0
+otherwise. Each write lane port is then the lane register ANDed with
+``!scan_en``:
+
+.. code-block:: text
+
+   lanes       <= enable ? steered : 0
+   tsv_wr_lane  = lanes & !scan_en
+
+The lane registers thus close on the same edge as ``tsv_wr_valid``, the
+die selects and the command fields, which take the enable register too,
+and they open on the first edge on which a write half can carry its valid.
+A closed channel's ports come straight from registers that hold 0, so they
+cannot glitch at the close. A gate at the port that took the enable
+register would race the new lane data after each edge and pass pulses of
+up to 110 ps at the slow corner. ``scan_en`` is held in each mode, so the
+port gate holds the lanes low in every shift cycle without such a race.
+No register is added, so the clock tree, the scan chains and the
+registers' names stay as released.
+
+Each lane register drives its port through an inverter (the scan flop has
+only an inverted output) and the port buffer. The hold gate goes between
+the steering logic and the register's data pin, and the shift gate between
+the inverter and the port buffer. Each net that a gate splits keeps its
+single load. The enable register also has only an inverted output, which
+one inverter turns into the enable of both pseudo-channels, and
+``!scan_en`` comes from an inverter on the branch of the ``scan_en`` tree
+that serves each pseudo-channel's valid register.
+
+=======================  =====  ===========================================================
+cell                     count  place
+=======================  =====  ===========================================================
+``AND2x2`` (LVT)         304    hold gates, at each lane register's data pin
+``AND2x2`` (LVT)         304    shift gates, between each lane's inverter and its port buffer
+``INVx8`` (LVT)          1      at the enable register, driving both enable trees
+``INVx2`` (LVT)          2      at each valid register, the inverted scan enable
+``BUFx6f`` (LVT)         4      a root for each tree, in the middle of its gates
+``BUFx4f`` (LVT)         40     a leaf for each run of 16 gates, in the middle of the run
+total                    655
+=======================  =====  ===========================================================
+
+The lane registers, inverters and port buffers lie in the top 7 um of the
+tile, under the TSV pins, with pc0 from x = 1 to 36 um and pc1 from 45 to
+80 um. The valid registers sit between the two banks. The enable register
+lies 95 um away, in the middle of the core, so the one net that crosses
+the tile has its own inverter there. The added cells are LVT, and the SLVT
+share does not change.
+
+Each added cell is placed at its target and legalized with every cell of
+Release 1.0 locked, so none of them moves. Fill is taken out first and put
+back around the added cells, and the rows stay full. Only the nets whose
+pins changed are rerouted, and the router runs incrementally from the
+released wires.
+
+Timing
+~~~~~~
+
+In functional mode, ``scan_en`` is held low. Each lane's path to its port
+gains one ``AND2x2``, and each steered path to a lane register gains one
+too. The enable register's new paths end at the 304 lane registers,
+within the cycle and far from critical. On the flow's extracted wires the
+lane ports keep 205 ps of setup slack at the slow corner and 51 ps of
+hold slack at the fast corner, and the lane registers 513 ps and 38 ps.
+
+In shift mode, ``scan_en`` is held high, the lanes are held low, and no
+path ends at a lane port. The timing views, which are written with
+``scan_en`` free, gain an arc from ``scan_en`` to each lane. At the strip
+both modes hold ``scan_en`` constant, so the arc is never timed.
+
+The strip's paths from each tile's lane pin to its TSV port are those of
+1.0 with the tile's new clock-to-output. Its own cells, wires and
+constraints do not change.
+
+Release 1.1 sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+Each level has a sign-off configuration of its own for the ECO,
+``signoff/hbm_tile_eco.toml`` and ``signoff/hbm_strip_eco.toml``. Each
+includes the locked limits of its level and what the level's 1.0
+configuration holds, names the patched RTL, and compares the final layout
+with the released one in its ``[frozen]`` table. The tile keeps its ports,
+pins, pin order, outline, clock tree and placement, with at most twice the
+planned 655 cells added. The strip keeps everything, and adds, moves and
+removes no cell.

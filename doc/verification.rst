@@ -333,6 +333,80 @@ and the other two by the ``rst_phy_n`` releases of ``phase``. In all, 30
 of 30 mutants and 20 of 20 control mutants are caught, and all runs pass
 without a mutant.
 
+Release 1.1
+-----------
+
+The testbench of Release 1.1 is the frozen one with
+``eco/closed_lanes_tb.patch``, which the build applies to a copy together
+with the RTL patch (``make eco-sources``). It keeps the eleven runs and
+their names, and adds these checks, written from the Interface, section
+Failed TSV lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it holds
+   * - closed lanes, every run
+     - The testbench keeps its own copy of each slice's ``MODE`` and maps,
+       updated from each write on the edge that the slave took it plus
+       ``4 + 2C`` edges, and from ``rst_cfg_n`` on the edge that it reaches
+       slice ``C`` plus one. At every ``clk_core`` edge, the write lanes,
+       valid and selects of a closed channel must be low from the second
+       edge after its ``MODE`` clears until the second edge after it is
+       set. On the last open edge and the first open edge, some lane of
+       each pseudo-channel must be high, since the PHY drives random data
+       in every cycle.
+   * - failed and spare lanes, every run
+     - every lane that the map of three edges before marks, or that
+       carries no data lane, is low at every edge
+   * - ``enable``
+     - channels closed from reset while the PHY drives random commands and
+       write data, with the other channels in traffic; channels 2 and 5
+       closed in mid-traffic with pseudo-channel 0 writing back to back
+       and pseudo-channel 1 idle, given maps that mark lanes while closed,
+       and opened again with a write burst in the first ``phy_ready``
+       cycle, which must arrive whole; a ``scan_en`` pulse every 23
+       cycles between clock edges, during which every lane must be low,
+       and after which every lane must be as before
+   * - ``reset_cfg``
+     - ``rst_cfg_n`` in mid-traffic on each round, with every lane low
+       until the maps are written and the channels opened again
+   * - ``reset_core``, ``reset_phy``
+     - the second round keeps channel 3 closed through the reset, and an
+       open channel's lanes must not all be low during the reset
+   * - ``repair``
+     - the map sweep takes two channels at a time while the others carry
+       traffic, and the pair moves along the strip from round to round,
+       so that every channel is swept and the runs stay within 40 s
+
+The ``enable`` run prints the edges that it saw. With the ``MODE`` write
+that clears ``ENABLE`` taken at edge 1698, channel 2's register changes on
+edge 1706, both pseudo-channels' lanes are last high after edge 1707, and
+pseudo-channel 0's last valid half leaves on that edge. With the write that
+sets it taken at edge 2392, the register changes on edge 2400 and the
+lanes are first high after edge 2402. After ``rst_cfg_n`` falls before
+edge 2216, channel 0's ``MODE`` clears on edge 2220 and channel 7's on 2227,
+and their lanes are last high one edge later.
+
+Each new check was seen to fail on a wrong design. On the frozen RTL of
+Release 1.0, all eleven runs fail at boot with ``ch0 pc0 write lanes ...
+after clk_core edge 51, with the channel closed``. A copy whose port gate
+took ``(enable || tsv_wr_valid) && !scan_en``, which opens one edge early,
+fails the closed-lane check on the opening edge, and the same copy without
+its ``scan_en`` term fails ``enable`` with ``write lanes ... with scan_en
+high``. A copy whose lane registers take the enable one edge late fails
+the closed-lane check on the closing edge. The failed-lane check, the
+check that a reset leaves an open channel's lanes running and the check
+that the first write arrives whole were not seen to fail, because each
+wrong design stopped the run at 200 mismatches before them.
+
+The bench does not model a ``MODE`` or map write that is still in flight
+when ``rst_cfg_n`` falls, and no run makes one. No run opens a channel
+with its maps at the reset value, which the Interface describes but does
+not forbid.
+
 Checks outside the testbench
 ----------------------------
 
