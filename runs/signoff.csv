@@ -14,6 +14,21 @@ hbm_strip,setup_slack_ns,0.094052
 hbm_strip,synth_cells,12852
 hbm_strip,timed_endpoints,37058
 hbm_strip,wire_length_um,260845
+hbm_strip_eco,bench_cycles_per_100_bursts,200
+hbm_strip_eco,bench_read_latency_cycles,6
+hbm_strip_eco,cell_area_um2,3052.59
+hbm_strip_eco,core_area_um2,114846
+hbm_strip_eco,die_area_um2,115813
+hbm_strip_eco,excepted_endpoints,72
+hbm_strip_eco,exceptions,4
+hbm_strip_eco,hold_slack_ns,0.005773
+hbm_strip_eco,max_delays_ns,0.941176
+hbm_strip_eco,period_ns,0.941176
+hbm_strip_eco,power_mw,175.693
+hbm_strip_eco,setup_slack_ns,0.094052
+hbm_strip_eco,synth_cells,12852
+hbm_strip_eco,timed_endpoints,37058
+hbm_strip_eco,wire_length_um,260845
 hbm_tile,bench_cycles_per_100_bursts,200
 hbm_tile,bench_read_latency_cycles,6
 hbm_tile,cell_area_um2,6814.21

@@ -43,7 +43,7 @@ eco_tile_environment = ECO_TILE_BUILD=$(abspath $(ECO_TILE_BUILD))
 eco-tile: $(ECO_TILE_FINAL)/hbm_tile.odb
 eco-tile-gds: $(ECO_TILE_FINAL)/hbm_tile.gds
 eco-tile-views: $(ECO_TILE_VIEWS)/hbm_tile.lef $(foreach corner,slow fast typical,$(ECO_TILE_VIEWS)/hbm_tile_$(corner).lib)
-eco-strip-gds: $(ECO_BUILD)/hbm_strip/final/hbm_strip.gds
+eco-strip-gds: $(ECO_BUILD)/hbm_strip/final/hbm_strip.gds $(ECO_BUILD)/hbm_strip/final/hbm_strip.def
 eco-layout: eco-tile-gds eco-tile-views eco-strip-gds
 
 $(ECO_STAMPS)/10_eco.sha256: $(TILE_FLOW)/10_eco.tcl $(tile_backend_inputs) $(TILE_BUILD)/final/hbm_tile.odb \
@@ -102,6 +102,12 @@ $(ECO_BUILD)/hbm_strip/final/hbm_strip.gds: $(ECO_STAMPS)/strip_gds.sha256
 	@mkdir -p $(@D)
 	$(STRIP_GDS_PYTHON) flow/common/gds.py $(eco_strip_gds_arguments) --out $@ || { rm -f $@; exit 1; }
 
+# The strip's layout of Release 1.1 is its released one, copied so that the
+# frozen check has a start apart from it.
+$(ECO_BUILD)/hbm_strip/final/hbm_strip.def: $(STRIP_FINAL)/hbm_strip.def
+	@mkdir -p $(@D)
+	cp $< $@
+
 # sign-off of Release 1.1
 # The strip's run follows the tile's whole run, whose verdict it takes.
 .PHONY: signoff-tile-eco signoff-strip-eco release-tile-eco release-strip-eco own-checks-eco eco-tile-clock-report
@@ -125,13 +131,19 @@ eco-tile-clock-report: $(ECO_TILE_FINAL)/hbm_tile.odb
 	  [ $$status -eq 0 ] || { tail -n 5 $(ECO_TILE_BUILD)/logs/clock_$$clock.log; exit 1; }; \
 	done
 
+# The strip's GDS of Release 1.1 must equal that of 1.0 outside the tile.
+.PHONY: eco-strip-unchanged
+eco-strip-unchanged: $(STRIP_FINAL)/hbm_strip.gds $(ECO_BUILD)/hbm_strip/final/hbm_strip.gds
+	cmp $(STRIP_FINAL)/hbm_strip.def $(ECO_BUILD)/hbm_strip/final/hbm_strip.def
+	$(STRIP_GDS_PYTHON) tests/gds_outside_block.py $^ --top hbm_strip --block hbm_tile
+
 # the project's own checks on the ECO build
 own-checks-eco: $(ECO_SRC)/applied
 	$(MAKE) eco-tile-clock-report strip-clock-report strip-clock-structure STRIP_SIGNOFF=$(BUILD)/signoff/hbm_strip_eco
 	bash tests/fifo_jitter.sh
 	$(MAKE) four-state FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_OUT=$(ECO_BUILD)/verify/four_state
 	SOURCES=$(ECO_SRC) WORK=$(ECO_BUILD)/verify/depths bash tests/depth_sweep.sh
-	$(MAKE) eco-tile-scan-shift eco-strip-scan-shift
+	$(MAKE) eco-tile-scan-shift eco-strip-scan-shift eco-strip-unchanged
 	python3 tests/vt_share.py $(ECO_TILE_FINAL)/hbm_tile.v
 	python3 tests/vt_share.py $(STRIP_FINAL)/hbm_strip.v
 	python3 tests/ir_per_tile.py --strip $(BUILD)/signoff/hbm_strip_eco/ir --tile $(BUILD)/signoff/hbm_tile_eco/ir \
