@@ -545,24 +545,16 @@ Known limitations
        in the chains and a half-cycle path, and it is not in the frozen
        RTL.
      - Interface, section FIFO slips
-   * - In Release 1.0, a failed TSV write lane can toggle on a closed
-       channel for two ``clk_core`` cycles after the map write that marks
-       it, while no map marks it (after ``rst_cfg_n`` until the maps are
-       written again), and while ``scan_en`` is high. Release 1.1 holds
-       the lanes of a closed channel low, and every lane low in shift.
-     - In 1.0, ``MODE.ENABLE`` gates the write valid, the die selects and
-       the command fields but not the write lanes, a mark passes three
-       registers, and the lane registers are in the chains.
+   * - A map written while its channel is open can still drive a newly
+       marked TSV for two ``clk_core`` cycles, and a channel opened after
+       ``rst_cfg_n`` before its maps are written steers with maps that mark
+       no lane.
+     - A mark passes three registers, and the maps' reset value marks no
+       lane. Software clears ``MODE.ENABLE`` before it writes a map and
+       writes the maps before it sets ``MODE.ENABLE``, as the reset
+       sequence requires. Release 1.0 could also toggle a failed TSV on a
+       closed channel and in shift, which Release 1.1 does not.
      - Interface, section Failed TSV lanes
-   * - In Release 1.1, a map written while its channel is open can still
-       drive a newly marked TSV for two ``clk_core`` cycles.
-     - A mark passes three registers. Software clears ``MODE.ENABLE``
-       first, as the reset sequence requires.
-     - Interface, section Failed TSV lanes
-   * - A map written while its channel is enabled is not verified.
-     - Software clears ``MODE.ENABLE`` first, as the reset sequence
-       requires.
-     - Verification, section What is not checked
    * - Counter saturation at ``0xFFFF`` is not simulated.
      - It needs 65,535 events.
      - Verification, section What is not checked

@@ -599,6 +599,31 @@ and works in ``build/verify/scan_strip``.
      - 5,685 s
      - pass
 
+   * - ``make eco-tile-scan-shift``, serial, final netlist of the Release
+       1.1 ECO, with ``--low-in-shift`` on every write lane
+     - 3,441 (chains 0 and 1), 2,760 (2 and 3)
+     - 3,697
+     - 20,731 of 40,239
+     - 386 s
+     - pass, 304 lanes low in every cycle
+   * - ``make eco-strip-scan-shift``, the strip's final netlist with the
+       ECO tile in every instance, with ``--low-in-shift``
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 1 load, 256 shifts
+     - strip 1,276 to 2,997 of 28,740, tile 5,001 to 5,745 of 40,239, per
+       group of chains
+     - 133 s
+     - pass, 2,432 lanes low in every cycle
+``--low-in-shift PORT ...`` names output ports, as patterns in which only
+``*`` and ``?`` are wild, that must be low in every cycle while
+``scan_en`` is high, the load and the extra cycles included. A pattern
+that matches no output port fails the run before it starts. On the
+netlists of Release 1.0 the tile's serial run failed with
+``tsv_pc0_wr_lane[0] is x in cycle 0``, every one of the 304 lanes being
+unknown or high in some cycle, and the strip's ``--load`` run with all
+2,432 lanes high. A copy of the ECO netlist with ``tsv_pc1_wr_lane[77]``
+left ungated failed on that lane at the tile and on 8 lanes at the strip.
+
 Before the cut to the cones the script simulated every cell, and the
 serial run on the same tile netlist took 720 s
 (``build/verify/scan_tile_final.out``).

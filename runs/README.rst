@@ -231,3 +231,43 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 26,654 cells, die 115,813.33 um2
      - Release 1.0 from one clean checkout, in order
+   * - tile ECO of Release 1.1, record run
+     - 8403d8a
+     - ECO on the routed 1.0 tile, whole sign-off (PASS)
+     - +126.9
+     - 0
+     - +5.4
+     - 2 tracks after incremental global route, 0 after detailed route
+     - 0 (36 of 126 windows)
+     - 38,490 cells (655 added), 6,873 um2 cells
+     - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - strip with the ECO tile, record run
+     - 8403d8a
+     - unchanged strip, whole sign-off (28 passed, ``frozen`` and ``goals`` failed)
+     - +94.1
+     - 0
+     - +5.8
+     - unchanged
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, no cell added, removed or resized
+     - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - tile ECO, clean checkout, ``--release``
+     - 5dae671
+     - whole sign-off (PASS, record included)
+     - +126.9
+     - 0
+     - +5.4
+     - as above
+     - 0 (36 of 126 windows)
+     - as above
+     - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - strip with the ECO tile, clean checkout, first ``--release`` run
+     - 5dae671
+     - whole sign-off (29 passed, levels and record failed: started before the tile's run ended)
+     - +94.1
+     - 0
+     - +5.8
+     - unchanged
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells
+     - Release 1.1: the ECO that holds a closed channel's write lanes low

@@ -17,44 +17,57 @@ The routed `hbm_tile` (81.4 x 136.9 um; PHY pins on the south edge, TSV pins
 on the north edge). The routed strip, 740.8 x 156.3 um, is in
 `doc/images/hbm_strip_routed.png`.
 
-**Release 1.0.** From one clean checkout of commit e4c845a in an empty
-build folder, `make signoff`, then `make handoff`, then the `--release`
-runs of both levels ran in that order, and each gave SIGNOFF PASS with
-nothing pending; every project check passed. Every figure below comes
-from that build and its runs, made from the files of e4c845a (run record
-"Release 1.0 from one clean checkout, in order"). The first release build
-(run record "Release 1.0: both levels signed off after closure"), built
-from bd8ad5e and judged at 761659f, gave the same figures, and the
-documents cite it. The files of 761659f and e4c845a differ in comments
-and documents alone. The hand-off views come from
-`make handoff` on the build (Integration, section Hand-off).
+**Release 1.1.** Release 1.1 is Release 1.0 with an ECO on the routed
+tile, which holds every TSV write lane of a closed channel low and every
+write lane low in scan shift (Interface, section Failed TSV lanes;
+Specification, section Release 1.1 ECO). The lane registers load 0 while
+the channel is closed, and each lane port is ANDed with `!scan_en`: 655
+cells added, none of the tile's cells moved or removed, and the strip's
+own layout unchanged. The RTL and testbench changes are the patches in
+`eco/`, applied to a copy at build time, so the frozen sources still
+rebuild Release 1.0. In a clean checkout of 5dae671, whose build equals the working build
+byte for byte, the tile's ECO configuration gave SIGNOFF PASS with
+`--release`. The strip's first `--release` run there failed its levels
+and record checks only, because it started before the tile's run had
+ended (see Open points). The figures below come from the record
+runs of the working build and from those release runs (run record
+"Release 1.1: the ECO that holds a closed channel's write lanes low").
+
+**Release 1.0.** Release 1.0 was signed off from one clean checkout of
+e4c845a (run record "Release 1.0 from one clean checkout, in order"), and
+its figures stay in its run records. `make signoff-1.0` and
+`make release-1.0` still run its configurations.
 
 ## Targets and results
 
-"Release build" below is the build of e4c845a and its runs.
+"Record run" below is the record run of the working build of the files
+of 8403d8a, and "release run" the `--release` run in the clean checkout.
 
 | target | limit | result | run |
 |---|---|---|---|
-| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, release runs |
-| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, release runs |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,577 at `FIFO_DEPTH` 6 | synthesis, release build |
-| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | synthesis, release build |
-| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +127.0 ps, hold +5.4 ps | tile release run |
-| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +94.1 ps, hold +5.8 ps | strip release run |
-| flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +44.8 ps (the `rst_core_n` bound to `u_tile7`'s first synchronizer stage), hold +33.6 ps; FF setup +261.3 ps, hold +5.8 ps | `make flat-timing`, release build |
-| tile static IR drop, workload power | 0.5% per rail | 0.23% | tile release run |
-| strip static IR drop, workload power | 1.9% per rail | 1.71% (VDD), 1.54% (VSS) | strip release run |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.99% (`u_tile6`), worst VSS 2.14% (`u_tile7`) | `tests/ir_per_tile.py` in `make handoff`, release build |
-| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | release runs |
-| SLVT share of cells | at most 32% | tile 7.73% (2,923 of 37,835), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, release build |
-| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.1 ps in the tile (`clk_core`); 45.9 ps across the hierarchy (`clk_phy`, SS) | `make tile-clock-report` and `make strip-clock-report`, release build |
-| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps (`clk_phy` 196.9 and 445.7 ps) | the same |
-| coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.1% | release runs |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 30 and 20, strip 30 and 20 | release runs |
-| scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `tests/scan_shift.py` and `make strip-scan-shift`, release build |
-| hand-off views | every view, strip views checked | 24 files with their manifest; the strip's abstract and Liberty views within 1.64 ps of the routed strip (2 ps allowed) | `make handoff`, release build |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks passed | tile release run |
-| strip sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, levels included | strip release run |
+| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, record runs |
+| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, record runs |
+| write lanes of a closed channel and in shift | low in every cycle | low from the second edge after the close to the second edge after the open, and in every shift cycle | bench, all eleven runs; `make eco-tile-scan-shift` and `make eco-strip-scan-shift` |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized from the patched RTL (reference only), 38,490 placed | record run |
+| ECO cells added at the tile | at most 1,310 (twice the plan) | 655, none moved, removed or resized | tile record run, `frozen` |
+| strip's own layout | unchanged | 0 cells added, removed or resized; GDS equal outside `hbm_tile` | strip `frozen` and `make eco-strip-unchanged` |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | synthesis, record run |
+| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +126.9 ps, hold +5.4 ps | tile record run |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +94.1 ps, hold +5.8 ps | strip record run |
+| flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +44.8 ps (the `rst_core_n` bound to `u_tile7`'s first synchronizer stage), hold +33.6 ps; FF setup +261.3 ps, hold +5.8 ps | `make flat-timing` on the record runs |
+| tile static IR drop, workload power | 0.5% per rail | 0.20% (VDD), 0.23% (VSS) | tile record run |
+| strip static IR drop, workload power | 1.9% per rail | 1.70% (VDD), 1.53% (VSS) | strip record run |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.98% (`u_tile6`), worst VSS 2.09% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
+| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | record runs |
+| SLVT share of cells | at most 32% | tile 7.59% (2,923 of 38,490), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, working build |
+| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.2 ps in the tile (`clk_core`); 45.9 ps across the hierarchy (`clk_phy`, SS) | `make eco-tile-clock-report` and `make strip-clock-report` |
+| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps (`clk_phy` 196.8 and 445.7 ps) | the same |
+| coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 30 and 20, strip 30 and 20 | record runs |
+| scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `make eco-tile-scan-shift`, `make eco-strip-scan-shift` |
+| hand-off views | every view, strip views checked | not yet collected for Release 1.1 (see Open points) | `make handoff`, clean checkout |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, record included | tile release run |
+| strip sign-off | SIGNOFF PASS | record run: 28 checks passed, `frozen` and `goals` failed on a start equal to the final DEF, since mended (run of `frozen` and `goals` alone: PASS); first `--release` run: 29 checks passed, levels and record failed (see Open points) | strip release run |
 
 The tile's figures rest on its own whole run. The strip is timed with the
 tile's Liberty views, so its slack leaves out paths inside the tiles, and
@@ -90,6 +103,10 @@ test, named in its commit.
   sweep of `repair` covers every channel.
 - Layout stages rerun by the content of their inputs, and the CI checks run
   side by side.
+- The failed TSV that a closed channel could toggle in Release 1.0 (after
+  a map write that marks it, while no map marks it, and in shift): from
+  Release 1.1 every write lane of a closed channel is low, and every lane
+  is low in shift (Interface, section Failed TSV lanes).
 
 ## Open points
 
@@ -100,20 +117,31 @@ test, named in its commit.
   would, at about 580 cells a tile, and is not in the frozen RTL
   (Interface, section FIFO slips). The FIFO jitter check lists it as a
   known miss.
-- A closed channel can toggle a failed TSV lane for two cycles after a map
-  write, while the map does not mark the lane, and in shift (Interface,
-  section Failed TSV lanes). No test checks the lane while closed.
+- The strip's `--release` run of Release 1.1 in the clean checkout was
+  started again after the tile's run had ended, and had not ended at this
+  commit. The hand-off of Release 1.1 (`make handoff`) waits for it.
+- Two cases still depend on software order (Interface, section Failed TSV
+  lanes): a map written while its channel is open can drive a newly failed
+  TSV for two cycles, and a channel opened after `rst_cfg_n` before its
+  maps are written steers with maps that mark no lane. Neither is tested.
+- tool: the sign-off frozen check takes no start equal to the final layout
+  ("frozen.start is the final layout itself"), and the strip's DEF of
+  Release 1.1 is its released DEF byte for byte. The strip's `[frozen]`
+  table therefore starts from the released netlist and judges ports,
+  netlist, clock tree and logic, with 0 cells added, removed or resized.
+  Placement, pins, pin order, outline and moved cells at the strip are
+  held by the own check `make eco-strip-unchanged` instead (the two DEFs
+  compared, and the two GDS files equal outside `hbm_tile`).
+- No gate-level simulation with delays was run on the ECO. That a closed
+  channel's lanes do not pulse rests on their coming from registers that
+  load 0 (design review, row E1).
 - The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
   tile's 126, as sign-off draws them.
-- `make strip-scan-shift` loads every flop and shifts 256 cycles, and is
-  what `make signoff` runs. The full serial shift of the strip, 27,785
-  cycles in 95 minutes, is run by hand (Verification, section Scan shift). It
-  passed on the build of 29a8002 and on the first release build, and was
-  not run on the release build of e4c845a.
-- The test command takes about 24 minutes on the machine's 15 cores, over
-  its aim of 20. The longest check is the strip's bench with its mutants,
-  since the map sweep of `repair` covers every channel (run record
-  "Release 1.0: both levels signed off after closure").
+- `make eco-strip-scan-shift` loads every flop and shifts 256 cycles, and
+  is what `make signoff` runs. The full serial shift of the strip, 27,785
+  cycles in about 95 minutes, is run by hand (Verification, section Scan
+  shift). It was started on the Release 1.1 build with `--low-in-shift` on every write lane and had not ended at this commit.
+- The test command now runs the benches of Release 1.1 with coverage and mutants (on six and five cores) and the frozen benches of Release 1.0 alone. It was not run in this session, so its time against the aim of 20 minutes is not known; at Release 1.0 it took about 24 minutes.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
   grid stage that strings two clauses with a semicolon. The grid and
@@ -125,6 +153,7 @@ test, named in its commit.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | the RTL and testbench patches of Release 1.1, applied to a copy in the build folder |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `tests/` | the project's own checks: FIFO depth sweep, floorplan check, CI driver |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -145,7 +174,8 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the testbench through `signoff` at both levels, takes the tile from
+It runs the testbench of Release 1.1 through `signoff` at both levels with
+coverage and mutants, and the frozen testbench of Release 1.0 alone, takes the tile from
 RTL through global placement, proves the placed netlist equal to the RTL,
 runs `signoff --early` at both levels and holds the placed tile to its
 floorplan and scan targets. It ends with a count of passed and failed checks.
@@ -155,11 +185,14 @@ inputs changes. Its stamp holds the hashes of the files it reads with the
 tool's version and settings, so a touched file or a result rebuilt
 byte for byte starts nothing after it.
 
-`make -j2 signoff` rebuilds both levels, runs `signoff` on the tile and
-then on the strip with `--record`, and then the project's own checks
-(`make own-checks`). `make handoff` collects the views for integration in
-`build/handoff/` (Integration, section Hand-off), and `make release` runs
-both levels with `--release` against the committed record.
+`make -j2 signoff` rebuilds both levels, runs the ECO of Release 1.1 on
+them, runs `signoff` on the tile's and then the strip's ECO configuration
+with `--record`, and then the project's own checks on that build
+(`make own-checks-eco`). `make handoff` collects the views of Release 1.1
+for integration in `build/handoff/` (Integration, section Hand-off), and
+`make release` runs both ECO configurations with `--release` against the
+committed record. `make signoff-1.0`, `make handoff RELEASE=1.0` and
+`make release-1.0` do the same for Release 1.0.
 
 Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
 `make tile-gds` for the tile, the `strip-` targets for the top,
