@@ -573,8 +573,10 @@ Known limitations
    * - The strip's DRC deck ran on 240 of the die's 1,200 windows.
      - Sign-off draws that many.
      - README, section Open points
-   * - ``make strip-scan-shift`` loads every flop and shifts 256 cycles.
-     - A full serial shift of the strip takes 93 minutes. It passed once.
+   * - ``make strip-scan-shift`` and ``make eco-strip-scan-shift`` load
+       every flop and shift 256 cycles.
+     - A full serial shift of the strip takes 93 to 99 minutes. It is run
+       by hand, and passed on the builds of 1.0 and on that of 1.1.
      - Verification, section Scan shift
 
 Figures against their targets are listed in the README, section Targets

@@ -614,6 +614,14 @@ and works in ``build/verify/scan_strip``.
        group of chains
      - 133 s
      - pass, 2,432 lanes low in every cycle
+   * - strip, serial, ``--jobs 4``, ``--low-in-shift``, the netlists of
+       the Release 1.1 working build
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 27,785
+     - strip 1,276 to 2,997 of 28,740, tile 5,001 to 5,745 of 40,239, per
+       group of chains
+     - 5,908 s
+     - pass, 2,432 lanes low in every cycle
 ``--low-in-shift PORT ...`` names output ports, as patterns in which only
 ``*`` and ``?`` are wild, that must be low in every cycle while
 ``scan_en`` is high, the load and the extra cycles included. A pattern
