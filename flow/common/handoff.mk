@@ -111,8 +111,8 @@ endef
 strip_mode_macros = MODE_MACRO_SLOW=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_slow.lib) \
   MODE_MACRO_FAST=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_fast.lib)
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_tile,$(mode),$(HANDOFF_TILE_FINAL)/hbm_tile.odb,$(HANDOFF_TILE_FINAL)/hbm_tile.spef,$(HANDOFF)/logs,)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_strip,$(mode),$(STRIP_FINAL)/hbm_strip.odb,$(HANDOFF_STRIP_VIEWS)/hbm_strip.spef,$(HANDOFF)/logs,$(strip_mode_macros))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_tile,$(mode),$(HANDOFF_TILE_FINAL)/hbm_tile.odb,$(HANDOFF_TILE_FINAL)/hbm_tile.spef,$(BUILD)/verify/handoff_logs,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_strip,$(mode),$(STRIP_FINAL)/hbm_strip.odb,$(HANDOFF_STRIP_VIEWS)/hbm_strip.spef,$(BUILD)/verify/handoff_logs,$(strip_mode_macros))))
 
 # peak-load activity
 # The bench's workload runs on both final netlists, and the run must pass.
@@ -130,7 +130,7 @@ $(HANDOFF)/hbm_strip/hbm_strip_ir.txt: tests/ir_per_tile.py tests/ir_per_tile.tc
   $(foreach run,$(HANDOFF_STRIP_SIGNOFF) $(HANDOFF_TILE_SIGNOFF),$(run)/layout/final.odb $(run)/power/instances.tsv)
 	@mkdir -p $(@D)
 	python3 tests/ir_per_tile.py --strip $(HANDOFF_STRIP_SIGNOFF)/ir --tile $(HANDOFF_TILE_SIGNOFF)/ir \
-	  --work $(HANDOFF)/ir_per_tile > $@.new \
+	  --work $(BUILD)/verify/ir_per_tile > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@tail -n 1 $@
