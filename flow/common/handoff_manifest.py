@@ -28,7 +28,8 @@ def read_run(level, folder, build):
     faults = []
     if report.get("verdict") != "PASS":
         faults.append(f"{level}: verdict {report.get('verdict')} in {report_path}")
-    if report.get("name") != level:
+    # the level's own configuration, or that of its Release 1.1 ECO
+    if report.get("name") not in (level, f"{level}_eco"):
         faults.append(f"{level}: {report_path} is the run of {report.get('name')}")
     changed = []
     for name, recorded in sorted(report.get("inputs", {}).items()):
