@@ -14,20 +14,27 @@ Hand-off
 ``make handoff`` collects the views of both levels (``hbm_tile`` and
 ``hbm_strip``) in ``build/handoff/``, from the final layouts and from the
 sign-off run of each level in ``build/signoff/``. Those runs must exist and
-have passed. ``TILE_SIGNOFF`` and ``STRIP_SIGNOFF`` name other runs. The
-views of Release 1.0 were collected from the record runs of its build, in
-``build/signoff/`` (run record "Release 1.0 from one clean checkout, in
-order"). ``LEVEL`` stands for either level.
+have passed. The views are those of Release 1.1 (the ECO's tile and the
+released strip), from ``build/signoff/hbm_tile_eco`` and
+``build/signoff/hbm_strip_eco``, and ``make handoff RELEASE=1.0`` collects
+those of Release 1.0. ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_STRIP_SIGNOFF``
+name other runs. The views of Release 1.1 were collected in the clean
+checkout of 5dae671, from the tile's ``--release`` run, written to
+``build/signoff/hbm_tile_eco``, and the strip's, in
+``build/release/hbm_strip_eco`` (run record "Release 1.1: the ECO that
+holds a closed channel's write lanes low"). Those of Release 1.0 were
+collected from the record runs of its build (run record "Release 1.0 from
+one clean checkout, in order"). ``LEVEL`` stands for either level.
 
 =========================  ==========================================  ==========================================
 view                       target that builds it                       path under ``build/handoff/``
 =========================  ==========================================  ==========================================
-GDS                        ``tile-gds``, ``strip-gds``                 ``LEVEL/LEVEL.gds``
-LEF abstract               ``tile-routed-views``,                      ``LEVEL/LEVEL.lef``
+GDS                        ``eco-tile-gds``, ``eco-strip-gds``         ``LEVEL/LEVEL.gds``
+LEF abstract               ``eco-tile-views``,                         ``LEVEL/LEVEL.lef``
                            ``strip-routed-views``
-Liberty, per corner        ``tile-routed-views``,                      ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``,
+Liberty, per corner        ``eco-tile-views``,                         ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``,
                            ``strip-routed-views``                      ``_fast.lib``
-final netlist              ``tile-final``, ``strip-final``             ``LEVEL/LEVEL.v``
+final netlist              ``eco-tile``, ``strip-final``               ``LEVEL/LEVEL.v``
 SPEF, per corner           ``signoff`` (the level's run)               ``LEVEL/LEVEL_slow.spef``, ``_typical.spef``,
                                                                        ``_fast.spef``
 SDC, per mode              ``handoff``                                 ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``

@@ -271,3 +271,13 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 26,654 cells
      - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - strip with the ECO tile, clean checkout, second ``--release`` run
+     - 5dae671
+     - whole sign-off (PASS, levels and record included)
+     - +94.1
+     - 0
+     - +5.8
+     - unchanged
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, no cell added, removed or resized
+     - Release 1.1: the ECO that holds a closed channel's write lanes low

@@ -211,8 +211,39 @@ run starts, as the first release build of 1.0 did:
    SIGNOFF FAIL hbm_strip_eco (not signed off): 29 passed; failed: levels, record
 
 Without the tile's report the strip counts no power for its eight tiles.
-Every other check passed, slack, DRC and LVS among them. A second run was started once the tile's
-had ended, and had not ended at this commit.
+Every other check passed, slack, DRC and LVS among them. The second run, started once the
+tile's had ended, passed in 71 minutes with eleven jobs, with the same
+figures as the record run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed     the deck ran on 240 of the die's 1200 windows
+   PASS  levels       1 of 1 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hbm_strip_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Hand-off
+--------
+
+``make -j3 handoff HANDOFF_STRIP_SIGNOFF=build/release/hbm_strip_eco`` in
+the clean checkout collected the views of Release 1.1 from the tile's
+release run and the strip's second release run in 9 minutes. Its first
+manifest failed twice: the work folders of the drop analysis and the mode
+constraints lay under ``build/handoff``, where the manifest takes every
+folder for a level, and the manifest took only a run named after its
+level. Both were mended (578bd21), and the manifest was written:
+
+.. code-block:: text
+
+   CHECK VIEWS PASS          worst difference +1.64 ps (tsv_ch3_pc0_wr_lane[137], slow, 0 ps, 3 fF)
+   IR PER TILE PASS          worst VDD u_tile6 1.98%, worst VSS u_tile7 2.09%, limit 3.0%
+   manifest: 24 files, 639.4 MB, commit 578bd21d0afa, clean
+     hbm_tile: PASS in build/signoff/hbm_tile_eco, sources changed since: none
+     hbm_strip: PASS in build/release/hbm_strip_eco, sources changed since: none
+
+A manifest given the strip's run for the tile fails with ``is the run of
+hbm_strip_eco``.
 
 What failed on the way
 ----------------------
@@ -250,3 +281,12 @@ What was not checked
   are described in the Interface as cases that depend on software order.
 * The DRC deck ran on 36 of the tile's 126 windows and 240 of the strip's
   1,200, as sign-off draws them.
+* The strip's clock reports time the unchanged strip with the tile's 1.0
+  views. The tile's clock tree did not change (``frozen``, 0 changes), so
+  the figures are those of 1.0.
+* The test command, which now runs the 1.1 benches with coverage and
+  mutants, was not run in this session, and its time is not known.
+* ``make signoff`` was not run from the clean checkout as one command. The
+  clean checkout rebuilt the layouts and the ECO, and ran the release
+  runs and the hand-off. The record runs and the own checks ran in the
+  working build, whose files the clean checkout reproduced byte for byte.

@@ -26,10 +26,9 @@ cells added, none of the tile's cells moved or removed, and the strip's
 own layout unchanged. The RTL and testbench changes are the patches in
 `eco/`, applied to a copy at build time, so the frozen sources still
 rebuild Release 1.0. In a clean checkout of 5dae671, whose build equals the working build
-byte for byte, the tile's ECO configuration gave SIGNOFF PASS with
-`--release`. The strip's first `--release` run there failed its levels
-and record checks only, because it started before the tile's run had
-ended (see Open points). The figures below come from the record
+byte for byte, the ECO configurations of both levels gave SIGNOFF PASS
+with `--release`, nothing pending (tile 29 checks, strip 31 with levels
+and record). The figures below come from the record
 runs of the working build and from those release runs (run record
 "Release 1.1: the ECO that holds a closed channel's write lanes low").
 
@@ -41,7 +40,10 @@ its figures stay in its run records. `make signoff-1.0` and
 ## Targets and results
 
 "Record run" below is the record run of the working build of the files
-of 8403d8a, and "release run" the `--release` run in the clean checkout.
+of 8403d8a, and "release run" the `--release` run in the clean checkout
+of 5dae671. The strip's first release run there started before the
+tile's had ended and failed its levels and record checks; the second,
+started after it, passed (run record).
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -65,9 +67,9 @@ of 8403d8a, and "release run" the `--release` run in the clean checkout.
 | coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 30 and 20, strip 30 and 20 | record runs |
 | scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `make eco-tile-scan-shift`, `make eco-strip-scan-shift` |
-| hand-off views | every view, strip views checked | not yet collected for Release 1.1 (see Open points) | `make handoff`, clean checkout |
+| hand-off views of Release 1.1 | every view, strip views checked | 24 files with their manifest (commit 578bd21, clean, both runs PASS); the strip's abstract and Liberty views within 1.64 ps of the routed strip (2 ps allowed); drop per tile instance worst 1.98% VDD, 2.09% VSS | `make handoff`, clean checkout |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, record included | tile release run |
-| strip sign-off | SIGNOFF PASS | record run: 28 checks passed, `frozen` and `goals` failed on a start equal to the final DEF, since mended (run of `frozen` and `goals` alone: PASS); first `--release` run: 29 checks passed, levels and record failed (see Open points) | strip release run |
+| strip sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, levels, frozen, goals and record included | strip release run |
 
 The tile's figures rest on its own whole run. The strip is timed with the
 tile's Liberty views, so its slack leaves out paths inside the tiles, and
@@ -117,9 +119,6 @@ test, named in its commit.
   would, at about 580 cells a tile, and is not in the frozen RTL
   (Interface, section FIFO slips). The FIFO jitter check lists it as a
   known miss.
-- The strip's `--release` run of Release 1.1 in the clean checkout was
-  started again after the tile's run had ended, and had not ended at this
-  commit. The hand-off of Release 1.1 (`make handoff`) waits for it.
 - Two cases still depend on software order (Interface, section Failed TSV
   lanes): a map written while its channel is open can drive a newly failed
   TSV for two cycles, and a channel opened after `rst_cfg_n` before its
