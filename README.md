@@ -141,6 +141,13 @@ test, named in its commit.
   cycles in about 95 minutes, is run by hand (Verification, section Scan
   shift). It passed on the Release 1.1 working build (`--jobs 4`, 5,908 s), with all 2,432 write lanes low through every one of the 27,785 shift cycles.
 - The test command now runs the benches of Release 1.1 with coverage and mutants (on six and five cores) and the frozen benches of Release 1.0 alone. It was not run in this session, so its time against the aim of 20 minutes is not known; at Release 1.0 it took about 24 minutes.
+- Release 1.1 was not built by `make signoff`, `make handoff` and
+  `make release` in that order from one clean checkout. The clean checkout
+  rebuilt every layout and ECO file byte for byte and ran both release
+  runs and the hand-off; the record runs and the own checks ran in the
+  working build of the same files.
+- The layout picture above is of the Release 1.0 tile, which differs from
+  1.1 by the 655 added cells under the TSV pins.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
   grid stage that strings two clauses with a semicolon. The grid and
