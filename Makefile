@@ -114,19 +114,20 @@ PICTURE_WIDTH = 360
 
 picture_version = $(PICTURE_VERSION); convert -version
 
+# level_picture NAME,DEF
 define level_picture
-$(BUILD)/pictures/$(1).sha256: flow/common/picture.tcl flow/common/platform.tcl $(BUILD)/$(1)/final/$(1).def \
-  $(tile_lefs) FORCE
+$(BUILD)/pictures/$(1).sha256: flow/common/picture.tcl flow/common/platform.tcl $(2) $(tile_lefs) FORCE
 	$$(call input_stamp,$$(filter-out FORCE,$$^),$(PICTURE) width $(PICTURE_WIDTH),$(picture_version))
 
 doc/images/$(1)_routed.png: $(BUILD)/pictures/$(1).sha256
 	@mkdir -p $(BUILD)/pictures doc/images
-	PICTURE_DEF=$$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE_FILE=$$(abspath $(BUILD)/pictures/$(1).png) \
+	PICTURE_DEF=$$(abspath $(2)) PICTURE_FILE=$$(abspath $(BUILD)/pictures/$(1).png) \
 	  $(PICTURE) flow/common/picture.tcl > $(BUILD)/pictures/$(1).log 2>&1
 	convert $(BUILD)/pictures/$(1).png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$$@
 endef
 
-$(eval $(call level_picture,hbm_tile))
+$(eval $(call level_picture,hbm_tile,$(BUILD)/hbm_tile/final/hbm_tile.def))
+$(eval $(call level_picture,hbm_tile_eco,$(ECO_TILE_FINAL)/hbm_tile.def))
 
 $(BUILD)/pictures/hbm_strip.sha256: flow/hbm_strip/picture.tcl $(strip_common) $(BUILD)/hbm_strip/final/hbm_strip.def \
   $(STRIP_TILE_LEF) $(strip_lefs) FORCE

@@ -11,10 +11,12 @@ lane group past up to two failed TSVs onto 152 lanes. The top holds the
 AXI4-Lite registers (mode, repair maps, error counters), the `clk_cfg`
 divider and the clock, reset and scan distribution.
 
-![routed tile](doc/images/hbm_tile_routed.png)
+![routed tile, Release 1.1](doc/images/hbm_tile_eco_routed.png)
 
-The routed `hbm_tile` (81.4 x 136.9 um; PHY pins on the south edge, TSV pins
-on the north edge). The routed strip, 740.8 x 156.3 um, is in
+The routed `hbm_tile` of Release 1.1, after its ECO (81.4 x 136.9 um; PHY
+pins on the south edge, TSV pins on the north edge), drawn by
+`make doc/images/hbm_tile_eco_routed.png`. The 1.0 tile is in
+`doc/images/hbm_tile_routed.png`. The routed strip, 740.8 x 156.3 um, is in
 `doc/images/hbm_strip_routed.png`.
 
 **Release 1.1.** Release 1.1 is Release 1.0 with an ECO on the routed
