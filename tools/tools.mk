@@ -166,3 +166,23 @@ define workload_activity
 	@grep -q 'BENCH PASS' $(1)/sim.log || { tail -n 20 $(1)/sim.log; rm -f $(2); exit 1; }
 	@grep -h '^FIGURE\|^BENCH' $(1)/sim.log
 endef
+
+# software order check
+# The folder holds a patched copy of rtl/ and tb/. The clock gate is the kit's cell model, as for
+# the four-state check, and the run must end with the bench's pass line.
+SOFTWARE_ORDER_SRC ?= $(BUILD)/verify/software_order
+SOFTWARE_ORDER_PLUSARGS ?= +test=map_open
+SOFTWARE_ORDER_LOG ?= $(SOFTWARE_ORDER_SRC)/sim.log
+software_order_rtl = $(SOFTWARE_ORDER_SRC)/rtl/hbm_pkg.sv \
+  $(filter-out %/hbm_pkg.sv,$(sort $(wildcard $(SOFTWARE_ORDER_SRC)/rtl/*.sv)))
+software_order_bench = $(addprefix $(SOFTWARE_ORDER_SRC)/tb/,hbm_ref_pkg.sv hbm_bench_pkg.sv axil_master.sv hbm_strip_tb.sv)
+
+.PHONY: software-order-sim
+
+software-order-sim:
+	@test -f $(FOUR_STATE_CELLS) || { echo "SOFTWARE ORDER FAIL: no cell models at $(FOUR_STATE_CELLS)"; exit 1; }
+	$(SIM) -nospecify --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+	  --top hbm_strip_tb $(FOUR_STATE_CELLS) $(software_order_rtl) $(software_order_bench) $(SOFTWARE_ORDER_PLUSARGS) \
+	  > $(SOFTWARE_ORDER_LOG) 2>&1; status=$$?; \
+	  grep -h '^BENCH' $(SOFTWARE_ORDER_LOG); \
+	  grep -qx 'BENCH PASS' $(SOFTWARE_ORDER_LOG) && exit $$status; exit 1
