@@ -553,7 +553,7 @@ Known limitations
        RTL.
      - Interface, section FIFO slips
    * - A map written while its channel is open can still drive a newly
-       marked TSV for two ``clk_core`` cycles, and a channel opened after
+       marked TSV in three ``clk_core`` cycles, and a channel opened after
        ``rst_cfg_n`` before its maps are written steers with maps that mark
        no lane.
      - A mark passes three registers, and the maps' reset value marks no

@@ -398,11 +398,12 @@ Software clears ``MODE.ENABLE`` before it writes a map, and writes every
 map before it sets ``MODE.ENABLE`` (Integration, section Reset sequence),
 so a lane that a new map marks is already low. Two cases depend on
 software keeping that order. A map written while the channel is open can
-drive the newly failed TSV for two ``clk_core`` cycles, with data that
-follows ``phy_pcN_wr_data`` whether or not ``phy_ready`` is high. A channel
+drive the newly failed TSV in three ``clk_core`` cycles, from the edge on
+which ``MAPk`` changes to the third edge after it, with data that follows
+``phy_pcN_wr_data`` whether or not ``phy_ready`` is high. A channel
 opened before its maps are written after ``rst_cfg_n`` steers with the
 all-ones maps, which mark no lane, so a failed TSV carries data from the
-second edge after the ``MODE`` write.
+second edge after ``MODE`` changes to ``ENABLE = 1``.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +425,8 @@ second edge after the ``MODE`` write.
 In Release 1.0, ``MODE.ENABLE`` gated ``tsv_pcN_wr_valid``, the die
 selects and the command fields but not the write lanes, and nothing
 followed the lane registers, which are in the scan chains. A closed
-channel of Release 1.0 can therefore toggle a failed TSV for two
-``clk_core`` cycles after a map write that marks it, while no map marks
+channel of Release 1.0 can therefore toggle a failed TSV in the three
+``clk_core`` cycles after a map that marks it changes, while no map marks
 it (after ``rst_cfg_n`` until the maps are written again), and while
 ``scan_en`` is high. In the first two cases the TSV is quiet only if the
 PHY holds ``phy_pcN_wr_data`` steady while ``phy_ready`` is low.

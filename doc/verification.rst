@@ -403,9 +403,54 @@ that the first write arrives whole were not seen to fail, because each
 wrong design stopped the run at 200 mismatches before them.
 
 The bench does not model a ``MODE`` or map write that is still in flight
-when ``rst_cfg_n`` falls, and no run makes one. No run opens a channel
-with its maps at the reset value, which the Interface describes but does
-not forbid.
+when ``rst_cfg_n`` falls, and no run makes one.
+
+Software order
+~~~~~~~~~~~~~~
+
+Two cases that the Interface describes but does not forbid run in
+``tests/software_order.sh``, which applies
+``tests/software_order/hbm_strip_tb.patch`` to a further copy of the
+Release 1.1 sources and runs two tests of the strip's bench, about 8 s
+each. The test command runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - test
+     - what it holds
+   * - ``map_open``
+     - four trials, one of them with ``phy_ready`` low, each writing a map
+       that marks one more lane while the channel is open and in traffic.
+       The marked lane must be low from the third ``clk_core`` edge after
+       ``MAPk`` changes to the end of the run, may be high only after the
+       change edge and the two edges that follow, and every lane must
+       carry the PHY's half steered by one of the two maps there and by
+       the new map after
+   * - ``open_unmapped``
+     - two channels, whose maps marked lanes before ``rst_cfg_n``, opened
+       after it with the maps at their reset value. Every lane must be low
+       after the edge on which ``MODE`` changes and the next, and carry the
+       PHY's half on the all-ones maps from the second edge, the formerly
+       marked lanes included. After the channel is closed, mapped and
+       opened again, the marked lanes must stay low to the end
+
+In the run of seed 12, ``MAPk`` changed ``4 + 2C`` edges after the slave
+took the write, as ``MODE`` does, and a newly marked lane was high in one
+of the two cycles before the third edge in each trial. In the trial with
+``phy_ready`` low, seed 4 held the lane high in all three cycles from the
+change edge, which is why the Interface counts three cycles. Between four
+and five of the seven or eight lanes that the earlier maps had marked were
+high on the second edge after the open. A copy whose steering takes the map
+one edge late fails ``map_open`` with 9 mismatches
+(``tests/faults/mark_one_edge_late.patch``), and a copy whose lane selects
+hold while the channel is closed fails both tests
+(``tests/faults/selects_hold_closed.patch``), though the bench's own
+checks catch that one as well. The tests mark lanes in slot 0 with a
+one-word map write only. Lanes that straddle two map words, a map that
+clears a mark, and the read lanes are not covered, and no toggle in the
+three-cycle window is required, since the Interface allows none.
 
 Checks outside the testbench
 ----------------------------
