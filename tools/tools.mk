@@ -186,3 +186,50 @@ software-order-sim:
 	  > $(SOFTWARE_ORDER_LOG) 2>&1; status=$$?; \
 	  grep -h '^BENCH' $(SOFTWARE_ORDER_LOG); \
 	  grep -qx 'BENCH PASS' $(SOFTWARE_ORDER_LOG) && exit $$status; exit 1
+
+# lane timing
+# The routed tile runs with the delays of one corner, the slow corner at its late and the fast
+# corner at its early values, and a timing check that fails reports without making X. The
+# kit's models keep 10 ps precision, which would round every delay, so all run at 1 ps.
+# The SDF must name every instance with pins and the tile itself. The wires from the port
+# buffers to the output ports end outside the tile's scope and stay unapplied; they are below
+# 1 ps. Every other entry must be applied.
+LANE_TIMING_CORNER ?= slow
+LANE_TIMING_OUT ?= $(BUILD)/verify/lane_timing/$(LANE_TIMING_CORNER)
+LANE_TIMING_NETLIST ?= $(BUILD)/eco/hbm_tile/final/hbm_tile.v
+LANE_TIMING_SDF ?= $(BUILD)/verify/lane_timing/hbm_tile_$(LANE_TIMING_CORNER).sdf
+LANE_TIMING_CELLS ?= $(BUILD)/verify/lane_timing/cells.v
+LANE_TIMING_SEED ?= 1
+LANE_TIMING_ARGS ?=
+LANE_TIMING_THREADS ?= 2
+LANE_TIMING_BUDGET_S ?= 1800
+lane_timing_delays = $(if $(filter fast,$(LANE_TIMING_CORNER)),min,max)
+
+.PHONY: lane-timing
+
+lane-timing:
+	@mkdir -p $(LANE_TIMING_OUT)
+	@for file in $(LANE_TIMING_CELLS) $(LANE_TIMING_NETLIST) $(LANE_TIMING_SDF); do \
+	  test -s $$file || { echo "LANES HELD FAIL: no $$file"; exit 1; }; \
+	done
+	@timeout $(LANE_TIMING_BUDGET_S) $(SIM) --seed $(LANE_TIMING_SEED) --threads $(LANE_TIMING_THREADS) \
+	  --build-threads $(LANE_TIMING_THREADS) --timescale-override 1ns/1ps +no_notifier \
+	  -tchk_report $(LANE_TIMING_OUT)/checks.tsv -sdf $(lane_timing_delays):lane_timing_tb.dut=$(LANE_TIMING_SDF) \
+	  --top lane_timing_tb $(LANE_TIMING_CELLS) $(LANE_TIMING_NETLIST) tests/lane_timing/lane_timing_tb.sv \
+	  $(LANE_TIMING_ARGS) > $(LANE_TIMING_OUT)/sim.log 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "LANES HELD FAIL: no end within $(LANE_TIMING_BUDGET_S) s"; exit 1; fi; \
+	  line=$$(grep -m1 '^\[sdf\]' $(LANE_TIMING_OUT)/sim.log); \
+	  first=$$(echo "$$line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched \(([0-9]+) not found, ([0-9]+) CELLTYPE mismatch\); IOPATH ([0-9]+) \(([0-9]+) applied\); INTERCONNECT\/PORT ([0-9]+) \(([0-9]+) applied, ([0-9]+) unresolved\).*/\1 \2 \3 \4 \5 \6 \7 \8 \9/p'); \
+	  second=$$(echo "$$line" | sed -nE 's/.*TIMINGCHECK ([0-9]+) \(([0-9]+) applied\).*skipped constructs ([0-9]+); parse errors ([0-9]+).*/\1 \2 \3 \4/p'); \
+	  ports=$$(grep -cE '^ *\(INTERCONNECT [^ ]+ [A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])? \(' $(LANE_TIMING_SDF)); \
+	  cells=$$(grep -cE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ .*\(\.' $(LANE_TIMING_NETLIST)); \
+	  set -- $$first $$second; \
+	  if [ $$# -ne 13 ]; then tail -n 20 $(LANE_TIMING_OUT)/sim.log; echo "LANES HELD FAIL: no SDF annotation report"; exit 1; fi; \
+	  echo "sdf: $$1 of $$2 cells ($$cells instances with pins), $$6 of $$5 paths, $$8 of $$7 wires ($$ports to output ports), $${11} of $${10} checks"; \
+	  if [ $$1 -ne $$2 ] || [ $$2 -ne $$((cells + 1)) ] || [ $$3 -ne 0 ] || [ $$4 -ne 0 ] || [ $$5 -ne $$6 ] || [ $$9 -ne 0 ] || \
+	     [ $$8 -ne $$(($$7 - ports)) ] || [ $${10} -ne $${11} ] || [ $${12} -ne 0 ] || [ $${13} -ne 0 ]; then \
+	    echo "$$line"; echo "LANES HELD FAIL: the SDF is not wholly applied"; exit 1; \
+	  fi; \
+	  grep -h '^\[tchk\]\|^lanes:\|^LANE FAULT\|^LANES HELD' $(LANE_TIMING_OUT)/sim.log; \
+	  if [ $$status -ne 0 ]; then tail -n 20 $(LANE_TIMING_OUT)/sim.log; echo "LANES HELD FAIL: exit $$status"; exit 1; fi; \
+	  grep -q '^LANES HELD PASS' $(LANE_TIMING_OUT)/sim.log
