@@ -222,7 +222,9 @@ the plan as it stands (Specification, section Release 1.1 ECO).
      - equivalence of the lane registers' next state in the ECO's
        sign-off (``equiv``, ``rtl``), and the testbench's check of every
        write lane at every ``clk_core`` edge of a closed channel
-       (Verification, section Release 1.1)
+       (Verification, section Release 1.1), and the delay-annotated run
+       of the routed tile at SS and FF, in which no lane pulsed at a
+       close (Verification, section Lane timing with delays)
    * - E2
      - After ``rst_cfg_n`` the maps mark no lane. If software sets
        ``ENABLE`` before it writes ``MAP0`` to ``MAP5``, every TSV that was
@@ -233,8 +235,10 @@ the plan as it stands (Specification, section Release 1.1 ECO).
      - The Interface (section Failed TSV lanes) names both cases, and the
        Integration document's reset sequence requires every map to be
        written before ``ENABLE`` is set.
-     - the documents. No test opens a channel with its maps at reset
-       value
+     - the documents, and the ``open_unmapped`` test, which opens a
+       channel with its maps at reset value and sees the formerly marked
+       lanes carry data from the second edge (Verification, section
+       Software order)
 
 The reading found no failing case in the timing and area budgets or in
 open-channel operation. It did not cover strip timing with the ECO's

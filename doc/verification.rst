@@ -452,6 +452,58 @@ one-word map write only. Lanes that straddle two map words, a map that
 clears a mark, and the read lanes are not covered, and no toggle in the
 three-cycle window is required, since the Interface allows none.
 
+Lane timing with delays
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-lane-timing`` simulates the routed tile of Release 1.1 with the
+delays of its extracted layout, so that a pulse on a write lane at a close,
+an open or a ``scan_en`` edge would show. The router writes one SDF a
+corner from the ECO netlist and parasitics, and the run of
+``tests/lane_timing/lane_timing_tb.sv`` takes the slow corner at its late
+values and the fast corner at its early values. The kit's RVT cell models
+stand in for the LVT and SLVT cells of the same name, with the SDF giving
+each cell its own delays. A run fails unless every cell, path and timing
+check of the SDF is applied. Only the 693 wires from the port buffers to
+the output ports, below 1 ps each, end outside the tile and stay out.
+
+Both clocks run at 941 ps, ideal at the tile's pins, with ``clk_phy``
+0.30, 0.05 or 0.62 ns after ``clk_core`` (seeds 1 to 3). The PHY drives
+random write data and valid in every cycle. Each run makes 96 closes and
+opens of ``cfg_enable`` of 3 to 12 cycles, 64 shift windows with random
+``scan_in``, 88 resets of ``rst_core_n``, ``rst_phy_n`` or both, and marks
+two random lanes in each group of both write maps. Every lane must be low
+from the second ``clk_core`` edge after ``cfg_enable`` falls to the second
+edge after it rises, and while ``scan_en`` is high, and every marked lane
+at all times. A lane that is high when its window opens may fall once
+within that cycle. Any other transition, an unknown value or a high lane at
+a clock edge is a fault.
+
+.. code-block:: text
+
+   sdf: 38491 of 38491 cells (38490 instances with pins), 635307 of 635307 paths, 109314 of 110007 wires (693 to output ports), 521892 of 521892 checks
+   lanes: 96 closes, 64 shifts, 88 resets, 21648 lane falls into a window, 288234 toggles while open
+   LANE TIMING PASS: slow fast, 3 runs each, 31998 clk_core cycles, 18984 with every lane held, 30900 with the marked lanes held
+
+The whole check took 384 s on two threads, on the working build of
+Release 1.1, whose ECO netlist, parasitics, DEF and GDS equal those of the
+clean checkout byte for byte. ``LANE_FAULT=shift_gate`` feeds one lane's
+port buffer past its ``!scan_en`` gate and fails with faults in shift, and
+``LANE_FAULT=hold_gate`` feeds two lane registers past the gate that takes
+the enable and fails with faults while closed.
+
+Timing checks of the cells are reported, not judged, except on the lane
+registers, the enable register and the map registers, where none may fail
+and none did. The others failed only in shift, within three cycles of a
+``scan_en`` edge, in reset or within 15 cycles of a reset release, or at the
+first stage of a synchronizer, as runs with ``+events`` sorted them (slow
+corner, seeds 1 and 3, fast corner, seed 2). ``scan_en`` is switched at the
+functional clock here, while the constraints time shift at 10 ns. The run
+does not judge what the open lanes carry, which the testbench does, nor
+the path from ``MODE`` through the AXI slave, ``rst_cfg_n`` or a map
+written while open. It has no on-chip variation, crosstalk or IR drop,
+and the simulator's inertial delays filter a pulse shorter than a cell's
+delay, as the cell would.
+
 Checks outside the testbench
 ----------------------------
 

@@ -144,6 +144,7 @@ own-checks-eco: $(ECO_SRC)/applied
 	$(MAKE) four-state FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_OUT=$(ECO_BUILD)/verify/four_state
 	SOURCES=$(ECO_SRC) WORK=$(ECO_BUILD)/verify/depths bash tests/depth_sweep.sh
 	$(MAKE) eco-tile-scan-shift eco-strip-scan-shift eco-strip-unchanged
+	$(MAKE) eco-lane-timing
 	python3 tests/vt_share.py $(ECO_TILE_FINAL)/hbm_tile.v
 	python3 tests/vt_share.py $(STRIP_FINAL)/hbm_strip.v
 	python3 tests/ir_per_tile.py --strip $(BUILD)/signoff/hbm_strip_eco/ir --tile $(BUILD)/signoff/hbm_tile_eco/ir \

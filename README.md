@@ -123,8 +123,10 @@ test, named in its commit.
   known miss.
 - Two cases still depend on software order (Interface, section Failed TSV
   lanes): a map written while its channel is open can drive a newly failed
-  TSV for two cycles, and a channel opened after `rst_cfg_n` before its
-  maps are written steers with maps that mark no lane. Neither is tested.
+  TSV in three cycles, and a channel opened after `rst_cfg_n` before its
+  maps are written steers with maps that mark no lane. Both are tested by
+  `tests/software_order.sh` (Verification, section Software order), for
+  marks in one map word only.
 - tool: the sign-off frozen check takes no start equal to the final layout
   ("frozen.start is the final layout itself"), and the strip's DEF of
   Release 1.1 is its released DEF byte for byte. The strip's `[frozen]`
@@ -132,10 +134,18 @@ test, named in its commit.
   netlist, clock tree and logic, with 0 cells added, removed or resized.
   Placement, pins, pin order, outline and moved cells at the strip are
   held by the own check `make eco-strip-unchanged` instead (the two DEFs
-  compared, and the two GDS files equal outside `hbm_tile`).
-- No gate-level simulation with delays was run on the ECO. That a closed
-  channel's lanes do not pulse rests on their coming from registers that
-  load 0 (design review, row E1).
+  compared, and the two GDS files equal outside `hbm_tile`). A run of
+  `frozen` alone with the released DEF as its start, made again with
+  sign-off 1.6d on the working build of Release 1.1, stopped with the same
+  message.
+- The delay-annotated simulation of the routed ECO tile (`make
+  eco-lane-timing`, SS and FF, three clock phases each) saw no write lane
+  pulse at a close, an open, a `scan_en` edge or a reset. Its clocks are
+  ideal at the tile's pins, it has no on-chip variation, and it starts at
+  the tile's enable pin, not at the AXI write (Verification, section Lane
+  timing with delays). `make signoff` runs it among the own checks from
+  this release's closing commit on. For the release build it ran on the
+  working build, whose ECO files are the same byte for byte.
 - The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
   tile's 126, as sign-off draws them.
 - `make eco-strip-scan-shift` loads every flop and shifts 256 cycles, and
@@ -148,8 +158,6 @@ test, named in its commit.
   rebuilt every layout and ECO file byte for byte and ran both release
   runs and the hand-off; the record runs and the own checks ran in the
   working build of the same files.
-- The layout picture above is of the Release 1.0 tile, which differs from
-  1.1 by the 655 added cells under the TSV pins.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
   grid stage that strings two clauses with a semicolon. The grid and
