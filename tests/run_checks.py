@@ -89,6 +89,7 @@ def main():
 def schedule(waiting, running, passed, failed, names, total):
     while waiting or running:
         free = total - sum(job[1] for job in running.values())
+        held = 0
         for check in list(waiting):
             name, cores, needs, command = check
             needed = [need for need in needs if need in names]
@@ -98,7 +99,14 @@ def schedule(waiting, running, passed, failed, names, total):
                       flush=True)
                 failed.append(name)
                 continue
-            if any(need not in passed for need in needed) or (cores > free and running):
+
+            # A check that only waits for a running one keeps its cores from the checks below it,
+            # or a long check can start minutes late behind short ones.
+            if any(need not in passed for need in needed):
+                if all(need in passed or need in running for need in needed):
+                    held += cores
+                continue
+            if cores > free - held and running:
                 continue
             waiting.remove(check)
             log_path = os.path.join(LOG_DIR, f"{name}.log")
@@ -111,12 +119,14 @@ def schedule(waiting, running, passed, failed, names, total):
 
         time.sleep(1)
         for name, (process, cores, began, log_path) in list(running.items()):
-            status = process.poll()
-            if status is None:
+            pid, wait_status, usage = os.wait4(process.pid, os.WNOHANG)
+            if pid == 0:
                 continue
+            process.returncode = status = os.waitstatus_to_exitcode(wait_status)
             del running[name]
             verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
-            print(f"=== {name}: {verdict} in {time.time() - began:.0f} s", flush=True)
+            cpu = usage.ru_utime + usage.ru_stime
+            print(f"=== {name}: {verdict} in {time.time() - began:.0f} s, {cpu:.0f} s of CPU", flush=True)
             if status == 0:
                 passed.append(name)
             else:
