@@ -61,7 +61,7 @@ $(STRIP_FINAL)/hbm_strip.gds: $(STRIP_STAMPS)/gds.sha256
 	$(STRIP_GDS_PYTHON) flow/common/gds.py $(strip_gds_arguments) --out $@ || { rm -f $@; exit 1; }
 
 # insertion and skew from the strip's pins to the tile registers, each corner
-strip-clock-report: $(STRIP_FINAL)/hbm_strip.odb
+strip-clock-report: $(STRIP_FINAL)/hbm_strip.odb $(STRIP_TILE_LEF) $(STRIP_TILE_LIB_SLOW) $(STRIP_TILE_LIB_FAST)
 	for corner in slow fast; do \
 	  $(strip_environment) CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $<) $(PNR) tests/clock_skew_strip.tcl \
 	    > $(STRIP_BUILD)/logs/clock_$$corner.log 2>&1; \
@@ -70,7 +70,8 @@ strip-clock-report: $(STRIP_FINAL)/hbm_strip.odb
 	done
 
 # clock structure: insertion, skew and shared clock paths at SS and FF, tree cells, wire and power at TT
-strip-clock-structure: $(STRIP_FINAL)/hbm_strip.odb
+strip-clock-structure: $(STRIP_FINAL)/hbm_strip.odb $(STRIP_TILE_LEF) $(STRIP_TILE_LIB_SLOW) $(STRIP_TILE_LIB_FAST) \
+  $(STRIP_TILE_LIB_TYPICAL)
 	for corner in slow fast typical; do \
 	  $(strip_environment) CLOCK_CORNER=$$corner CLOCK_DB=$(abspath $<) \
 	    CLOCK_PARASITICS=$(abspath $(STRIP_SIGNOFF))/parasitics $(PNR) tests/clock_structure.tcl \
