@@ -14,16 +14,22 @@ TAIL_LINES = 30
 
 # name, cores, checks that must pass first, command
 # Longer checks stand first, because a free core goes to the first check that is ready.
-# The benches of Release 1.1 run with coverage and mutants. Those of the frozen
-# Release 1.0 run their tests alone, since neither its RTL nor its bench changes.
+# The benches of Release 1.1 run with coverage and mutants, each level in two runs:
+# the bench with coverage, and the mutants, which need only the sources. In one run
+# the three model builds shared its cores, and the mutants ended last, at about
+# 24 minutes. Those of the frozen Release 1.0 run their tests alone, since neither
+# its RTL nor its bench changes.
+def eco_run(level, checks, cores, name):
+    return ["signoff", "run", f"signoff/{level}_eco.toml", "--only", f"lock,design,{checks}",
+            "-j", str(cores), "--out", f"build/check/{name}"]
+
+
 CHECKS = [
     ("eco_sources", 1, [], ["make", "eco-sources"]),
-    ("bench_strip_eco", 6, ["eco_sources"],
-     ["signoff", "run", "signoff/hbm_strip_eco.toml", "--only", "lock,design,bench,coverage,mutants",
-      "-j", "6", "--out", "build/check/bench_strip_eco"]),
-    ("bench_tile_eco", 5, ["eco_sources"],
-     ["signoff", "run", "signoff/hbm_tile_eco.toml", "--only", "lock,design,bench,coverage,mutants",
-      "-j", "5", "--out", "build/check/bench_tile_eco"]),
+    ("mutants_strip_eco", 4, ["eco_sources"], eco_run("hbm_strip", "mutants", 4, "mutants_strip_eco")),
+    ("bench_strip_eco", 3, ["eco_sources"], eco_run("hbm_strip", "bench,coverage", 3, "bench_strip_eco")),
+    ("mutants_tile_eco", 3, ["eco_sources"], eco_run("hbm_tile", "mutants", 3, "mutants_tile_eco")),
+    ("bench_tile_eco", 3, ["eco_sources"], eco_run("hbm_tile", "bench,coverage", 3, "bench_tile_eco")),
     ("tile_placement", 4, [], ["make", "tile-place"] + TOOL_THREADS),
     ("bench_strip", 2, [],
      ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench",
