@@ -281,3 +281,23 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 26,654 cells, no cell added, removed or resized
      - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - tile ECO, in-order clean checkout, record and ``--release``
+     - 8857b5d
+     - whole sign-off (PASS 28 record, PASS 29 release)
+     - +126.9
+     - 0
+     - +5.4
+     - none
+     - 0 (36 of 126 windows)
+     - 38,490 cells, 655 added
+     - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - strip with the ECO tile, in-order clean checkout, record and ``--release``
+     - 8857b5d
+     - whole sign-off (PASS 30 record, PASS 31 release, levels, frozen, goals and record included)
+     - +94.1
+     - 0
+     - +5.8
+     - unchanged
+     - 0 (240 of 1,200 windows)
+     - 26,654 cells, no cell added, removed or resized
+     - Release 1.1: the ECO that holds a closed channel's write lanes low

@@ -33,7 +33,11 @@ below equals the working build's byte for byte:
    4c894ca62f63  hbm_strip/final/hbm_strip.def    (Release 1.0, unchanged)
 
 The ``--release`` runs of both levels were made in that clean checkout
-(section Release runs).
+(section Release runs). A third build, of 8857b5d in another clean
+checkout and an empty build folder, ran ``make -j2 signoff``, ``make
+handoff`` and ``make release`` in that order (section In order from one
+clean checkout). Its files listed above have the same hashes, and every
+figure of its record and release runs equals the one given below.
 
 The ECO
 -------
@@ -245,6 +249,113 @@ level. Both were mended (578bd21), and the manifest was written:
 A manifest given the strip's run for the tile fails with ``is the run of
 hbm_strip_eco``.
 
+In order from one clean checkout
+--------------------------------
+
+A clean checkout of 8857b5d, with ``build`` a link to an empty folder,
+ran these three commands one after the other on 15 cores:
+
+.. code-block:: text
+
+   make -j2 signoff SIGNOFF_JOBS=11 SCAN_JOBS=12    09:13:36 to 10:32:45, 79 min, exit 0
+   make handoff SIGNOFF_JOBS=11                      10:32:45 to 10:38:44,  6 min, exit 0
+   make -j2 release SIGNOFF_JOBS=7                   10:38:44 to 11:13:11, 34 min, exit 0
+
+Inside ``make signoff``, both levels, the ECO and the strip's GDS with
+the ECO tile were built in 3 minutes (to 09:16:27), the tile's record run
+took about 17 minutes and the strip's about 24, and the own checks on the
+ECO build (``make own-checks-eco``) about 37. The record runs wrote the
+same figures to ``runs/signoff.csv``, which stayed unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS hbm_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hbm_strip_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The own checks, in the order that ``make own-checks-eco`` runs them:
+
+.. code-block:: text
+
+   clock: clk_core  insertion 181.7 ps latest, skew 15.2 ps between late arrivals, limit 80 ps   PASS (tile)
+   clock: clk_phy   insertion 196.8 ps latest, skew 14.6 ps between late arrivals, limit 80 ps   PASS (tile)
+   clock:   insertion to tile registers 420.1 ps, limit 595 ps; skew across the hierarchy 41.9 ps (clk_core, SS)
+   clock:   insertion to tile registers 445.7 ps, limit 595 ps; skew across the hierarchy 45.9 ps (clk_phy, SS)
+   clock: PASS (strip, SS and FF)
+   clock-structure: hold buffers 194
+   96 runs, 0 failed, 3 known misses, 17 s
+   FIFO JITTER PASS, 3 known misses (slot_slip)
+   FOUR STATE PASS: control outputs known for 256 cycles after reset
+   SCAN SHIFT PASS                    tile, 4 chains, 3697 shift cycles, 187 s
+   SCAN SHIFT PASS                    strip, 6 chains, 1 load and 256 shift cycles, 102 s
+   GDS OUTSIDE BLOCK PASS             121 cells outside hbm_tile compared, 283035 shapes
+   LANE TIMING PASS: slow fast, 3 runs each, 31998 clk_core cycles, 18984 with every lane held, 30900 with the marked lanes held
+   SLVT SHARE PASS: 7.59% against 32.0%   (tile, 2,923 of 38,490)
+   SLVT SHARE PASS: 1.83% against 32.0%   (strip, 489 of 26,654)
+   IR PER TILE PASS: limit 3.0% per rail  worst VDD u_tile6 1.98%, worst VSS u_tile7 2.09%
+   flat slow: setup 44.8 ps, hold 33.6 ps     FLAT PASS: slow corner
+   flat fast: setup 261.3 ps, hold 5.8 ps     FLAT PASS: fast corner
+
+The depth sweep of the FIFOs passed at depths 3, 4 and 6 with the same
+three known misses. The delay-annotated lane check (``make
+eco-lane-timing``) took 127 s and applied the whole SDF at both corners
+(38,491 cells, 635,307 of 635,307 paths at SS, 521,892 checks).
+
+``make handoff`` took the views from the record runs:
+
+.. code-block:: text
+
+   IR PER TILE PASS: limit 3.0% per rail
+   CHECK VIEWS PASS          worst difference +1.64 ps (tsv_ch3_pc0_wr_lane[137], slow, 0 ps, 3 fF), 2 ps allowed
+   manifest: 24 files, 639.4 MB, commit 8857b5dea961, clean
+     hbm_tile: PASS in /work/r12/build/signoff/hbm_tile_eco, sources changed since: none
+     hbm_strip: PASS in /work/r12/build/signoff/hbm_strip_eco, sources changed since: none
+
+``make release`` ran both levels side by side with seven jobs each. The
+strip's levels check reads the tile's record run, which ``make signoff``
+had left in ``build/signoff/hbm_tile_eco``, so it no longer has to wait for
+the tile's release run. The tile's run took 21 minutes, the strip's 34:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hbm_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  frozen       4 of 4 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hbm_strip_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both release runs gave the figures of the record runs to the last digit:
+setup +126.88 ps and hold +5.45 ps at the tile, +94.05 ps and +5.77 ps at
+the strip, power 20.693 mW and 175.693 mW, static drop 0.231% and 1.703%,
+655 cells added at the tile, none at the strip.
+
+The test command
+----------------
+
+The test command ran in a fresh clone of f5ed8ee, with an empty ``HOME``,
+an empty build folder and nothing else running (``.ci/run``, which runs
+``make check``): 17 of 17 checks passed in 580 s, against the aim of
+20 minutes. The longest checks:
+
+.. code-block:: text
+
+   === mutants_strip_eco: PASS in 579 s, 1848 s of CPU
+   === bench_strip_eco: PASS in 453 s, 697 s of CPU
+   === bench_tile_eco: PASS in 448 s, 692 s of CPU
+   === mutants_tile_eco: PASS in 272 s, 442 s of CPU
+   === bench_tile: PASS in 202 s, 292 s of CPU
+   === bench_strip: PASS in 196 s, 287 s of CPU
+   === tile_early: PASS in 111 s, 278 s of CPU
+   wall time 580 s
+   17 passed, 0 failed
+
+At f5ed8ee each level's mutants run apart from its bench and coverage.
+The same checks in one run a level were not measured on this machine;
+on the earlier one they took 1,343 s.
+
 What failed on the way
 ----------------------
 
@@ -269,24 +380,33 @@ What failed on the way
 * The walk from each valid register's scan enable to the port met
   inverter pairs that repair had placed in the ``scan_en`` tree. The
   script counts the inversions and requires an even number.
+* The first in-order build, a clean checkout of dd8ddae, passed both
+  record runs (tile 28 checks, strip 30) and then stopped in its own
+  checks: the strip's clock structure report found "no typical timing
+  view of hbm_tile (TILE_LIB_TYPICAL)", because its make target did not
+  name the tile's views, and in a working build they had always been
+  there. The targets of both strip clock reports now name the tile's
+  abstract and its three Liberty views (8857b5d). The own checks were
+  started again in that build, but its machine stopped before they
+  ended, and that build was lost. The whole sequence then ran again from
+  a new clean checkout of 8857b5d (section In order from one clean
+  checkout).
 
 What was not checked
 --------------------
 
-* No gate-level simulation with delays. That the lanes of a closed
-  channel do not pulse rests on their coming from registers that load 0,
-  not on a simulation.
-* No test opens a channel before its maps are written after
-  ``rst_cfg_n``, and none writes a map while the channel is open. Both
-  are described in the Interface as cases that depend on software order.
+* The gate-level simulation with delays (``make eco-lane-timing``) has
+  ideal clocks at the tile's pins and no on-chip variation, and starts
+  at the tile's enable pin, not at the AXI write (Verification, section
+  Lane timing with delays).
+* The two cases that depend on software order are tested for marks in
+  one map word only (Verification, section Software order).
 * The DRC deck ran on 36 of the tile's 126 windows and 240 of the strip's
   1,200, as sign-off draws them.
 * The strip's clock reports time the unchanged strip with the tile's 1.0
   views. The tile's clock tree did not change (``frozen``, 0 changes), so
   the figures are those of 1.0.
-* The test command, which now runs the 1.1 benches with coverage and
-  mutants, was not run in this session, and its time is not known.
-* ``make signoff`` was not run from the clean checkout as one command. The
-  clean checkout rebuilt the layouts and the ECO, and ran the release
-  runs and the hand-off. The record runs and the own checks ran in the
-  working build, whose files the clean checkout reproduced byte for byte.
+* The full serial shift of the strip (27,785 cycles, about 95 minutes)
+  is not part of ``make signoff``. It ran once, on the working build of
+  Release 1.1, whose ECO files the in-order build reproduced byte for
+  byte.

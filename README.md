@@ -27,12 +27,15 @@ the channel is closed, and each lane port is ANDed with `!scan_en`: 655
 cells added, none of the tile's cells moved or removed, and the strip's
 own layout unchanged. The RTL and testbench changes are the patches in
 `eco/`, applied to a copy at build time, so the frozen sources still
-rebuild Release 1.0. In a clean checkout of 5dae671, whose build equals the working build
-byte for byte, the ECO configurations of both levels gave SIGNOFF PASS
-with `--release`, nothing pending (tile 29 checks, strip 31 with levels
-and record). The figures below come from the record
-runs of the working build and from those release runs (run record
-"Release 1.1: the ECO that holds a closed channel's write lanes low").
+rebuild Release 1.0. From one clean checkout of 8857b5d in an empty build
+folder, `make -j2 signoff`, `make handoff` and `make -j2 release` ran in
+that order: both levels and the ECO were rebuilt, the record runs of the
+ECO configurations gave SIGNOFF PASS (tile 28 checks, strip 30), every
+own check passed on that build, the hand-off views passed their check,
+and the `--release` runs gave SIGNOFF PASS with nothing pending (tile 29
+checks, strip 31 with levels, frozen, goals and record). The figures below
+come from those runs (run record "Release 1.1: the ECO that holds a closed
+channel's write lanes low", section In order from one clean checkout).
 
 **Release 1.0.** Release 1.0 was signed off from one clean checkout of
 e4c845a (run record "Release 1.0 from one clean checkout, in order"), and
@@ -41,17 +44,16 @@ its figures stay in its run records. `make signoff-1.0` and
 
 ## Targets and results
 
-"Record run" below is the record run of the working build of the files
-of 8403d8a, and "release run" the `--release` run in the clean checkout
-of 5dae671. The strip's first release run there started before the
-tile's had ended and failed its levels and record checks; the second,
-started after it, passed (run record).
+"Record run" below is the record run, and "release run" the `--release`
+run, of the clean checkout of 8857b5d. An earlier clean checkout of
+5dae671 and the working build gave the same figures from the same files
+(run record).
 
 | target | limit | result | run |
 |---|---|---|---|
 | throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, record runs |
 | read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, record runs |
-| write lanes of a closed channel and in shift | low in every cycle | low from the second edge after the close to the second edge after the open, and in every shift cycle | bench, all eleven runs; `make eco-tile-scan-shift` and `make eco-strip-scan-shift` |
+| write lanes of a closed channel and in shift | low in every cycle | low from the second edge after the close to the second edge after the open, and in every shift cycle | bench, all eleven runs; `make eco-tile-scan-shift` and `make eco-strip-scan-shift`; with the routed delays at SS and FF, no lane pulse in 31,998 cycles (`make eco-lane-timing`) |
 | tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized from the patched RTL (reference only), 38,490 placed | record run |
 | ECO cells added at the tile | at most 1,310 (twice the plan) | 655, none moved, removed or resized | tile record run, `frozen` |
 | strip's own layout | unchanged | 0 cells added, removed or resized; GDS equal outside `hbm_tile` | strip `frozen` and `make eco-strip-unchanged` |
@@ -63,13 +65,14 @@ started after it, passed (run record).
 | strip static IR drop, workload power | 1.9% per rail | 1.70% (VDD), 1.53% (VSS) | strip record run |
 | IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.98% (`u_tile6`), worst VSS 2.09% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
 | die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | record runs |
-| SLVT share of cells | at most 32% | tile 7.59% (2,923 of 38,490), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, working build |
+| SLVT share of cells | at most 32% | tile 7.59% (2,923 of 38,490), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, own checks |
 | clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.2 ps in the tile (`clk_core`); 45.9 ps across the hierarchy (`clk_phy`, SS) | `make eco-tile-clock-report` and `make strip-clock-report` |
 | `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps (`clk_phy` 196.8 and 445.7 ps) | the same |
 | coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 30 and 20, strip 30 and 20 | record runs |
 | scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `make eco-tile-scan-shift`, `make eco-strip-scan-shift` |
-| hand-off views of Release 1.1 | every view, strip views checked | 24 files with their manifest (commit 578bd21, clean, both runs PASS); the strip's abstract and Liberty views within 1.64 ps of the routed strip (2 ps allowed); drop per tile instance worst 1.98% VDD, 2.09% VSS | `make handoff`, clean checkout |
+| test command | 20 minutes on 15 cores | 580 s, 17 of 17 checks passed | `.ci/run` in a fresh clone of f5ed8ee, empty `HOME` |
+| hand-off views of Release 1.1 | every view, strip views checked | 24 files with their manifest (commit 8857b5d, clean, both record runs PASS); the strip's abstract and Liberty views within 1.64 ps of the routed strip (2 ps allowed); drop per tile instance worst 1.98% VDD, 2.09% VSS | `make handoff`, clean checkout |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, record included | tile release run |
 | strip sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, levels, frozen, goals and record included | strip release run |
 
@@ -136,28 +139,25 @@ test, named in its commit.
   held by the own check `make eco-strip-unchanged` instead (the two DEFs
   compared, and the two GDS files equal outside `hbm_tile`). A run of
   `frozen` alone with the released DEF as its start, made again with
-  sign-off 1.6d on the working build of Release 1.1, stopped with the same
-  message.
+  sign-off 1.6d on the in-order build of Release 1.1 (clean checkout of
+  8857b5d), stopped with the same message.
 - The delay-annotated simulation of the routed ECO tile (`make
   eco-lane-timing`, SS and FF, three clock phases each) saw no write lane
   pulse at a close, an open, a `scan_en` edge or a reset. Its clocks are
   ideal at the tile's pins, it has no on-chip variation, and it starts at
   the tile's enable pin, not at the AXI write (Verification, section Lane
-  timing with delays). `make signoff` runs it among the own checks from
-  this release's closing commit on. For the release build it ran on the
-  working build, whose ECO files are the same byte for byte.
+  timing with delays). `make signoff` runs it among the own checks, and it
+  passed there in the in-order build of 8857b5d.
 - The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
   tile's 126, as sign-off draws them.
 - `make eco-strip-scan-shift` loads every flop and shifts 256 cycles, and
   is what `make signoff` runs. The full serial shift of the strip, 27,785
   cycles in about 95 minutes, is run by hand (Verification, section Scan
-  shift). It passed on the Release 1.1 working build (`--jobs 4`, 5,908 s), with all 2,432 write lanes low through every one of the 27,785 shift cycles.
-- The test command now runs the benches of Release 1.1 with coverage and mutants (on six and five cores) and the frozen benches of Release 1.0 alone. It was not run in this session, so its time against the aim of 20 minutes is not known; at Release 1.0 it took about 24 minutes.
-- Release 1.1 was not built by `make signoff`, `make handoff` and
-  `make release` in that order from one clean checkout. The clean checkout
-  rebuilt every layout and ECO file byte for byte and ran both release
-  runs and the hand-off; the record runs and the own checks ran in the
-  working build of the same files.
+  shift). It passed on the Release 1.1 working build (`--jobs 4`,
+  5,908 s), with all 2,432 write lanes low through every one of the 27,785
+  shift cycles. That build's ECO tile netlist and strip DEF equal those
+  of the in-order build byte for byte; the serial shift was not run again
+  there.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
   grid stage that strings two clauses with a semicolon. The grid and
@@ -190,11 +190,16 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the testbench of Release 1.1 through `signoff` at both levels with
-coverage and mutants, and the frozen testbench of Release 1.0 alone, takes the tile from
-RTL through global placement, proves the placed netlist equal to the RTL,
-runs `signoff --early` at both levels and holds the placed tile to its
-floorplan and scan targets. It ends with a count of passed and failed checks.
+It runs the testbench of Release 1.1 through `signoff` at both levels,
+with coverage in one run and mutants in another, and the frozen testbench
+of Release 1.0 alone, runs the two software-order cases
+(`tests/software_order.sh`), takes the tile from RTL through global
+placement, proves the placed netlist equal to the RTL, runs `signoff
+--early` at both levels and holds the placed tile to its floorplan and
+scan targets. It ends with a count of passed and failed checks and prints
+each check's wall and CPU time. In a fresh clone of f5ed8ee with an empty
+`HOME` it took 580 s on 15 cores (run record "Release 1.1: the ECO that
+holds a closed channel's write lanes low", section The test command).
 
 Every stage, from synthesis to the GDS, reruns when the content of its
 inputs changes. Its stamp holds the hashes of the files it reads with the
@@ -221,5 +226,7 @@ chain of a stitched netlist; `make strip-scan-shift` runs it on the strip with
 every tile instance's netlist), `tests/check_floorplan.py` (outline, pins,
 layers and chains of the placed tile), `tests/vt_share.py` (the SLVT share of
 a netlist), `tests/flat_timing.tcl` (`make flat-timing`: setup and hold of
-the whole hierarchy at SS and FF), and the clock reports
-`make tile-clock-report` and `make strip-clock-report`.
+the whole hierarchy at SS and FF), the clock reports
+`make tile-clock-report` and `make strip-clock-report`, and the
+delay-annotated simulation of the ECO tile's write lanes, `make
+eco-lane-timing`.
