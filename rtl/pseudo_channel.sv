@@ -70,6 +70,7 @@ module pseudo_channel
   logic steered_valid;
   logic steered_first;
   logic rd_slip_phy;
+  logic [TSV_LANES-1:0] steered_lanes;
 
   // phy input registers
   always_ff @(posedge clk_phy) begin
@@ -123,12 +124,17 @@ module pseudo_channel
   end
 
   write_steering u_write_steering (
-    .clk   (clk_core),
-    .reset (core_reset),
-    .map   (write_map),
-    .data  (wr_data_out),
-    .lanes (tsv_wr_lane)
+    .clk    (clk_core),
+    .reset  (core_reset),
+    .enable (enable),
+    .map    (write_map),
+    .data   (wr_data_out),
+    .lanes  (steered_lanes)
   );
+
+  // The lane registers hold every write lane of a closed channel low. In
+  // shift they carry the chains, so the ports are held low after them.
+  assign tsv_wr_lane = steered_lanes & {TSV_LANES{!scan_en}};
 
   assign err_parity = parity_error_out;
 

@@ -3,6 +3,7 @@ module write_steering
 (
   input  logic clk,
   input  logic reset,
+  input  logic enable,
   input  logic [GROUPS*2*POS_BITS-1:0] map,
   input  logic [HALF_BITS-1:0] data,
   output logic [TSV_LANES-1:0] lanes
@@ -71,8 +72,9 @@ module write_steering
     end
   end
 
+  // a closed channel drives no write lane, from the edge on which its valid falls
   always_ff @(posedge clk) begin
-    lanes <= steered;
+    lanes <= enable ? steered : '0;
   end
 
 endmodule
