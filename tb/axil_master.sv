@@ -31,6 +31,7 @@ module axil_master (
   bit write_open = 0;
   bit read_open = 0;
   event write_taken;
+  taken_write_t taken_writes [$];
   random_source rng;
 
   logic held_bvalid;
@@ -204,7 +205,13 @@ module axil_master (
       if (s_axil_wvalid && s_axil_wready === 1'b1)
         w_done = 1;
       if (request.do_write && aw_done && w_done && !taken) begin
+        taken_write_t write;
         taken = 1;
+        write.taken_time = $realtime;
+        write.address = request.write_address;
+        write.data = request.write_data;
+        write.strobe = request.strobe;
+        taken_writes.push_back(write);
         -> write_taken;
       end
       if (s_axil_arvalid && s_axil_arready === 1'b1) begin

@@ -22,7 +22,7 @@ package hbm_bench_pkg;
 
   typedef bit [25:0] address_t;
 
-  typedef enum int { TRAFFIC_OFF, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM } traffic_t;
+  typedef enum int { TRAFFIC_OFF, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_WRITES } traffic_t;
 
   // one PHY cycle of one pseudo-channel, as expected or as seen on the TSV side
   typedef struct {
@@ -78,6 +78,14 @@ package hbm_bench_pkg;
     int ar_delay;
     int r_delay;
   } axil_request_t;
+
+  // a register write as the slave took its address and data
+  typedef struct {
+    realtime taken_time;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+  } taken_write_t;
 
   typedef struct {
     bit [1:0] bresp;
@@ -601,6 +609,11 @@ package hbm_bench_pkg;
     int epoch;
     bit garbage;
     bit used [address_t];
+    address_t last_address;
+    bit first_write_due;
+    int first_write_pc;
+    address_t first_write_address;
+    half_t first_write_half [2];
     // bad-parity streams for the counter tests, in PHY cycles
     longint bad_column_from;
     longint bad_column_to;
@@ -631,6 +644,8 @@ package hbm_bench_pkg;
       ready_went_low = 0;
       epoch = 0;
       garbage = 0;
+      first_write_due = 0;
+      first_write_pc = 0;
       bad_column_from = 0;
       bad_column_to = 0;
       bad_column_pc = 0;
@@ -691,6 +706,7 @@ package hbm_bench_pkg;
       bit [13:0] row;
       bit [5:0] column;
       address = read ? drams[pc].pick_readable(rng) : fresh_address();
+      last_address = address;
       {sid, bank, row, column} = address;
       row_valid = 1;
       row_command = row_word(row, bank, ROW_ACTIVATE, 1'(pc), sid);
@@ -703,6 +719,34 @@ package hbm_bench_pkg;
           lanes[pc].write_due_half.push_back(rng.half());
           lanes[pc].write_due_lossable.push_back(lossy);
         end
+    endfunction
+
+    // A write burst in the first cycle of phy_ready, driven after the step of that
+    // cycle has run with phy_ready still low from the edge before.
+    function void start_first_write(longint cycle);
+      bundle_t bundle;
+      int pc;
+      pc = first_write_pc;
+      first_write_due = 0;
+      lossy = 0;
+      close_on_ready = 0;
+      epoch++;
+      start_burst(pc, 0, cycle);
+      first_write_address = last_address;
+      first_write_half[0] = lanes[pc].write_due_half[lanes[pc].write_due_half.size() - 2];
+      first_write_half[1] = lanes[pc].write_due_half[lanes[pc].write_due_half.size() - 1];
+      bundle.cycle = cycle;
+      bundle.epoch = epoch;
+      bundle.lossable = 0;
+      bundle.row_valid = 1;
+      bundle.row_fields = row_fields(row_command);
+      bundle.row_select = row_select(row_command);
+      bundle.column_valid = 1;
+      bundle.column_fields = column_fields(column_command);
+      bundle.column_select = column_select(column_command);
+      bundle.write_valid = 0;
+      bundle.write_half = '0;
+      lanes[pc].expected.push_back(bundle);
     endfunction
 
     function bit [2:0] filler_row_opcode();
@@ -809,6 +853,11 @@ package hbm_bench_pkg;
               start_burst(pc, read, cycle);
               lanes[pc].next_is_read = !read;
             end
+          end
+          // write halves back to back on pseudo-channel 0, nothing on pseudo-channel 1
+          TRAFFIC_WRITES: begin
+            if (can_start(0, 0, cycle))
+              start_burst(0, 0, cycle);
           end
           TRAFFIC_RANDOM: begin
             if (rng.chance(burst_percent)) begin
