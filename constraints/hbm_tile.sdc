@@ -24,6 +24,10 @@ if {$::sdc_mode eq "func"} {
 } elseif {$shift_mode} {
   # every chain shifts and every clock gate is open in shift mode
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # In layout mode scan_en changes only around a shift at 10 ns, so its setup at the
+  # functional period is no real relation. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # loads and drivers

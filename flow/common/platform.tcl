@@ -48,6 +48,16 @@ proc set_platform_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 }
 
+# The kit's hold cells fall under the bar on fractional drives. Hold repair
+# alone takes them, since one of them does the work of a string of buffers.
+proc with_hold_cells {body} {
+  set cells [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
+  unset_dont_use $cells
+  set status [catch {uplevel 1 $body} result options]
+  set_dont_use $cells
+  return -options $options $result
+}
+
 proc set_platform_rc {} {
   source $::platform_dir/setRC.tcl
 }

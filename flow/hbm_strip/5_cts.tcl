@@ -65,7 +65,10 @@ report_clock_skew -include_internal_latency
 puts [format "cts: before repair setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 # repair after the tree, setup at the slow corner and hold at the fast one
-set hold_margin 8
+# Hold is repaired to the specification's margin alone, which the SDC's hold
+# uncertainty holds. The estimate's error is taken up by the repair on
+# extracted wires after detailed routing.
+set hold_margin 0
 repair_design
 repair_timing -setup
 repair_hold $hold_margin

@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # repair on global routes
-set hold_margin 8
+set hold_margin 0
 estimate_parasitics -global_routing
 puts [format "route: global route setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental

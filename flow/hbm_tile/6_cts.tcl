@@ -22,6 +22,20 @@ set_wire_rc -clock -layer M5
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Repairs take out buffers that they find of no use, and hold repair sizes
+# buffers into delay cells, port buffers too. Each port keeps its net and
+# its buffer as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_phy}} {
+    continue
+  }
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 # clock tree
 set hook [file join $root_dir tools/hooks/tile_cts.tcl]
 if {[file exists $hook]} {
@@ -40,7 +54,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_hold $hold_margin}
 detailed_placement
 check_placement -verbose
 

@@ -24,7 +24,7 @@ puts [format "route: global route setup %.1f ps, hold %.1f ps" [worst_slack -max
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_hold $hold_margin}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repaired.rpt
 
@@ -42,5 +42,8 @@ if {$setup_slack < $route_slack_floor || $hold_slack < 0} {
 
 # detailed route
 detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
+
+# repair on extracted wires
+with_hold_cells {source [file join $root_dir tools/hooks/tile_route.tcl]}
 
 write_db $build_dir/route/$design.odb

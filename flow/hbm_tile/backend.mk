@@ -1,6 +1,7 @@
 TILE_FLOW ?= flow/hbm_tile
 TILE_BUILD ?= $(BUILD)/hbm_tile
 TILE_SDC ?= constraints/hbm_tile.sdc
+TILE_FINAL = $(TILE_BUILD)/final
 TILE_ROUTED_VIEWS ?= $(TILE_BUILD)/views_routed
 TILE_SIGNOFF ?= $(BUILD)/signoff/hbm_tile
 TILE_SIGNOFF_JOBS ?= 4
@@ -29,14 +30,15 @@ tile-routed-views: $(TILE_ROUTED_VIEWS)/hbm_tile.lef \
 
 # clock tree
 $(TILE_STAMPS)/6_cts.sha256: $(TILE_FLOW)/6_cts.tcl $(tile_backend_inputs) $(TILE_BUILD)/place/hbm_tile.odb \
-  $(wildcard tools/hooks/tile_cts.tcl) FORCE
+  $(wildcard tools/hooks/tile_cts.tcl tools/hooks/tile_hold.tcl) FORCE
 	$(call tile_stamp,$(TILE_FLOW)/6_cts.tcl)
 
 $(TILE_BUILD)/cts/hbm_tile.odb: $(TILE_STAMPS)/6_cts.sha256
 	$(call tile_backend_stage,6_cts,$(TILE_FLOW)/6_cts.tcl)
 
 # routing
-$(TILE_STAMPS)/7_route.sha256: $(TILE_FLOW)/7_route.tcl $(tile_backend_inputs) $(TILE_BUILD)/cts/hbm_tile.odb FORCE
+$(TILE_STAMPS)/7_route.sha256: $(TILE_FLOW)/7_route.tcl $(tile_backend_inputs) $(TILE_BUILD)/cts/hbm_tile.odb \
+  $(wildcard tools/hooks/tile_hold.tcl tools/hooks/tile_route.tcl) $(TILE_PLATFORM)/rcx_patterns.rules FORCE
 	$(call tile_stamp,$(TILE_FLOW)/7_route.tcl)
 
 $(TILE_BUILD)/route/hbm_tile.odb: $(TILE_STAMPS)/7_route.sha256

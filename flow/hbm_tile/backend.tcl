@@ -8,10 +8,18 @@ set clock_root BUFx16f_ASAP7_75t_SL
 set clock_skew 40
 
 # repair
-# Hold is repaired with a margin, because extraction has read hold 6 to
-# 11 ps worse than the global routes, and flat timing at the top reads it
-# another 4 to 6 ps worse than the tile alone.
-set hold_margin 15
+# Hold is repaired to the specification's margin alone, which the SDC's hold
+# uncertainty holds. The estimate's error is taken up by a second repair on
+# extracted wires after detailed routing, not by a margin.
+set hold_margin 0
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+set hold_hook [file join $root_dir tools/hooks/tile_hold.tcl]
+if {[file exists $hold_hook]} {
+  source $hold_hook
+}
 
 # routing
 set route_adjustment 0.25
