@@ -24,10 +24,6 @@ if {$::sdc_mode eq "func"} {
 } elseif {$shift_mode} {
   # every chain shifts and every clock gate is open in shift mode
   set_case_analysis 1 [get_ports scan_en]
-} else {
-  # In layout mode scan_en changes only around a shift at 10 ns, so its setup at the
-  # functional period is no real relation. Its hold stays timed.
-  set_false_path -setup -from [get_ports scan_en]
 }
 
 # loads and drivers
@@ -76,6 +72,14 @@ port_budget clk_core $tsv_budget tsv_* $top_least
 port_budget clk_core $cfg_budget cfg_*
 port_budget clk_core $other_budget {scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
 port_budget clk_phy $other_budget {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
+
+# In layout mode scan_en stays timed into the registers at the functional period, which
+# keeps its tree fast. Its path to the write lanes, which it holds low in shift, must end
+# within half a period after its port budget, before the first shift edge can reach a lane.
+if {$::sdc_mode eq "layout"} {
+  set_max_delay [expr {$other_budget + $tsv_budget + 0.5 * $period}] -from [get_ports scan_en] \
+    -to [get_ports {tsv_pc0_wr_lane[*] tsv_pc1_wr_lane[*]}]
+}
 
 # clock crossings
 # pointers, event flags and resets cross through two-flop synchronizers, and a FIFO word is read only after its pointer has crossed

@@ -40,79 +40,29 @@ proc port_buffer {bterm} {
   return $inst
 }
 
-# the tile pin that a port meets with nothing else on its net
-proc port_tile_pin {net} {
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
-    return ""
-  }
-  set iterm [lindex $iterms 0]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    return ""
-  }
-  return $iterm
-}
-
-# A port wired to one tile pin and nothing else reaches the tile's own port
-# buffer a few micrometres away. A buffer of the strip's there would only
-# add a second one in series, so those ports are joined to the pin instead.
-set direct_ports 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  set buffer [port_buffer $bterm]
-  if {$buffer eq ""} {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [port_tile_pin $net] ne ""} {
-      incr direct_ports
-    }
-    continue
-  }
-  set port_net [$bterm getNet]
-  set input [$buffer findITerm A]
-  set output [$buffer findITerm Y]
-  set far_net [expr {[$bterm getIoType] eq "INPUT" ? [$output getNet] : [$input getNet]}]
-  if {[llength [$far_net getBTerms]] != 0 || [llength [$far_net getITerms]] != 2} continue
-  set tile_pin ""
-  foreach iterm [$far_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set tile_pin $iterm
-    }
-  }
-  if {$tile_pin eq ""} continue
-  $input disconnect
-  $output disconnect
-  odb::dbInst_destroy $buffer
-  $tile_pin disconnect
-  $tile_pin connect $port_net
-  odb::dbNet_destroy $far_net
-  incr direct_ports
-}
-puts "port buffers: $direct_ports ports wired straight to a tile pin"
-
 # buffer_ports leaves inputs that drive only the tiles, and inputs under
 # case analysis, so these get their buffer one at a time
 set clock_ports {clk_core clk_phy}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
   if {[port_buffer $bterm] ne "" || [$bterm getIoType] ne "INPUT"} continue
-  if {[port_tile_pin [$bterm getNet]] ne ""} continue
   set name [$bterm getName]
   set base [regsub -all {\W} $name _]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
     -buffer_name ${base}_port_buffer -net_name ${base}_port_net
 }
 
-# every port but the clocks and those on a tile pin passes one buffer
+# every port but the clocks passes one buffer
 proc port_buffers {} {
   set pairs {}
   set unbuffered {}
   foreach bterm [$::block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $::clock_ports} continue
     set buffer [port_buffer $bterm]
-    if {$buffer ne ""} {
-      lappend pairs $bterm $buffer
-    } elseif {[port_tile_pin [$bterm getNet]] eq ""} {
+    if {$buffer eq ""} {
       lappend unbuffered [$bterm getName]
+    } else {
+      lappend pairs $bterm $buffer
     }
   }
   if {[llength $unbuffered] > 0} {
@@ -128,7 +78,6 @@ puts "port buffers: [expr {[llength $port_buffers] / 2}]"
 foreach {bterm buffer} $port_buffers {
   [$bterm getNet] setDoNotTouch 1
 }
-
 
 # Each port buffer is moved next to its pin, on the row nearest the edge,
 # and then legalized with the rest.

@@ -71,7 +71,7 @@ puts [format "cts: before repair setup %.1f ps, hold %.1f ps" [worst_slack -max]
 set hold_margin 0
 repair_design
 repair_timing -setup
-repair_hold $hold_margin
+with_hold_cells {repair_hold $hold_margin}
 detailed_placement
 check_placement -verbose
 

@@ -25,7 +25,7 @@ puts [format "route: global route setup %.1f ps, hold %.1f ps" [worst_slack -max
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold $hold_margin
+with_hold_cells {repair_hold $hold_margin}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 
@@ -46,7 +46,7 @@ if {$setup_slack < $slack_floor || $hold_slack < 0} {
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 
 # repair on extracted wires
-source [file join $common_dir ../../tools/hooks/strip_route.tcl]
+with_hold_cells {source [file join $common_dir ../../tools/hooks/strip_route.tcl]}
 
 write_db $out_dir/hbm_strip.odb
 strip_stage_end

@@ -10,8 +10,11 @@ set clock_skew 40
 # repair
 # Hold is repaired to the specification's margin alone, which the SDC's hold
 # uncertainty holds. The estimate's error is taken up by a second repair on
-# extracted wires after detailed routing, not by a margin.
+# extracted wires after detailed routing, not by a margin. There the repair
+# aims 3 ps further, because sign-off read the cfg_ inputs up to 2.7 ps
+# worse than the router's extraction, with its own reference register.
 set hold_margin 0
+set routed_hold_margin 3
 
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
