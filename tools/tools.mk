@@ -196,7 +196,7 @@ software-order-sim:
 # 1 ps. Every other entry must be applied.
 LANE_TIMING_CORNER ?= slow
 LANE_TIMING_OUT ?= $(BUILD)/verify/lane_timing/$(LANE_TIMING_CORNER)
-LANE_TIMING_NETLIST ?= $(BUILD)/eco/hbm_tile/final/hbm_tile.v
+LANE_TIMING_NETLIST ?= $(BUILD)/hbm_tile/final/hbm_tile.v
 LANE_TIMING_SDF ?= $(BUILD)/verify/lane_timing/hbm_tile_$(LANE_TIMING_CORNER).sdf
 LANE_TIMING_CELLS ?= $(BUILD)/verify/lane_timing/cells.v
 LANE_TIMING_SEED ?= 1
