@@ -6,8 +6,6 @@ include flow/hbm_tile/stages.mk
 include flow/hbm_tile/backend.mk
 include flow/hbm_strip/stages.mk
 include flow/hbm_strip/backend.mk
-include flow/common/eco.mk
-include flow/common/eco_checks.mk
 include flow/common/handoff.mk
 include flow/common/pictures.mk
 
@@ -37,8 +35,7 @@ early-strip: strip-place
 depth-sweep:
 	bash tests/depth_sweep.sh
 
-# every level from a clean checkout, the ECO of Release 1.1, then the whole sign-off of
-# Release 1.1 and the project's own checks on its build
+# every level from a clean checkout, then the whole sign-off and the project's own checks
 SIGNOFF_JOBS ?= 4
 
 # With make -j 2 the tile's run starts as soon as the tile is built, while
@@ -55,7 +52,7 @@ signoff-strip: strip-gds signoff-tile
 STRIP_IR_RUN ?= $(BUILD)/signoff/hbm_strip
 
 # the release bars compare the figures with the committed record: run after make signoff
-release: release-tile-eco release-strip-eco
+release: release-tile release-strip
 
 release-tile:
 	$(SIGNOFF) run signoff/hbm_tile.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_tile
@@ -63,15 +60,8 @@ release-tile:
 release-strip:
 	$(SIGNOFF) run signoff/hbm_strip.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/hbm_strip
 
-signoff: signoff-tile-eco signoff-strip-eco
-	$(MAKE) own-checks-eco
-
-# Release 1.0, as it was signed off
-.PHONY: signoff-1.0 release-1.0
-signoff-1.0: signoff-tile signoff-strip
+signoff: signoff-tile signoff-strip
 	$(MAKE) own-checks
-
-release-1.0: release-tile release-strip
 
 # the project's own checks on the signed-off build
 own-checks:
@@ -79,21 +69,41 @@ own-checks:
 	bash tests/fifo_jitter.sh
 	bash tests/four_state.sh
 	bash tests/depth_sweep.sh
-	python3 tests/scan_shift.py $(BUILD)/hbm_tile/final/hbm_tile.v hbm_tile $(BUILD)/hbm_tile/place/scan_chains.txt
-	$(MAKE) strip-scan-shift
-	python3 tests/vt_share.py $(BUILD)/hbm_tile/final/hbm_tile.v
-	python3 tests/vt_share.py $(BUILD)/hbm_strip/final/hbm_strip.v
+	$(MAKE) tile-scan-shift strip-scan-shift
+	$(MAKE) lane-timing-check
+	python3 tests/vt_share.py $(TILE_FINAL)/hbm_tile.v
+	python3 tests/vt_share.py $(STRIP_FINAL)/hbm_strip.v
+	python3 tests/layout_counts.py $(TILE_FINAL)/hbm_tile.v --hold-max 3843
 	python3 tests/ir_per_tile.py --strip $(STRIP_IR_RUN)/ir --tile $(BUILD)/signoff/hbm_tile/ir
 	$(MAKE) flat-timing
+	python3 tests/layout_counts.py $(STRIP_FINAL)/hbm_strip.v --cells-max 20000
 
-# scan shift of the strip: chains 0 to 3 through every tile instance's netlist, chains 4 and 5 in the top
+# scan shift, with every TSV write lane low in each shift cycle
+# The strip runs chains 0 to 3 through every tile instance's netlist, chains 4 and 5 in the top.
+# The patterns are quoted so that the shell does not take the brackets as a file glob.
 SCAN_JOBS ?= 4
+TILE_CHAINS = $(TILE_BUILD)/place/scan_chains.txt
+tile_write_lanes = 'tsv_pc0_wr_lane[*]' 'tsv_pc1_wr_lane[*]'
+strip_write_lanes = 'tsv_ch?_pc0_wr_lane[*]' 'tsv_ch?_pc1_wr_lane[*]'
 
-.PHONY: strip-scan-shift
+.PHONY: tile-scan-shift strip-scan-shift
+tile-scan-shift:
+	python3 tests/scan_shift.py $(TILE_FINAL)/hbm_tile.v hbm_tile $(TILE_CHAINS) \
+	  --low-in-shift $(tile_write_lanes) --work $(BUILD)/verify/scan_tile
+
 strip-scan-shift:
-	python3 tests/scan_shift.py $(BUILD)/hbm_strip/final/hbm_strip.v hbm_strip $(BUILD)/hbm_strip/place/scan_chains.txt \
-	  --macro hbm_tile=$(BUILD)/hbm_tile/final/hbm_tile.v,$(BUILD)/hbm_tile/place/scan_chains.txt \
-	  --load --jobs $(SCAN_JOBS) --work $(BUILD)/verify/scan_strip
+	python3 tests/scan_shift.py $(STRIP_FINAL)/hbm_strip.v hbm_strip $(STRIP_BUILD)/place/scan_chains.txt \
+	  --macro hbm_tile=$(TILE_FINAL)/hbm_tile.v,$(TILE_CHAINS) \
+	  --load --jobs $(SCAN_JOBS) --work $(BUILD)/verify/scan_strip --low-in-shift $(strip_write_lanes)
+
+# delay-annotated simulation of the routed tile's write lanes, SS and FF
+# LANE_FAULT=shift_gate or hold_gate ties off lane gates in a copy of the netlist, and must fail.
+# No prerequisite here, since the thread count below would pass to the stages that build it.
+.PHONY: lane-timing-check
+lane-timing-check: PNR_THREADS = 2
+lane-timing-check:
+	BUILD=$(BUILD) LANE_TIMING_PNR="$(PNR)" LANE_TIMING_PNR_VERSION="$$($(PNR_VERSION))" \
+	  bash tests/lane_timing.sh $(if $(LANE_FAULT),--fault $(LANE_FAULT))
 
 # flat timing: every tile instance's netlist and parasitics under the strip's
 FLAT_OUT ?= $(BUILD)/flat
@@ -126,8 +136,7 @@ doc/images/$(1)_routed.png: $(BUILD)/pictures/$(1).sha256
 	convert $(BUILD)/pictures/$(1).png -resize $(PICTURE_WIDTH)x -colors 64 PNG8:$$@
 endef
 
-$(eval $(call level_picture,hbm_tile,$(BUILD)/hbm_tile/final/hbm_tile.def))
-$(eval $(call level_picture,hbm_tile_eco,$(ECO_TILE_FINAL)/hbm_tile.def))
+$(eval $(call level_picture,hbm_tile,$(TILE_FINAL)/hbm_tile.def))
 
 $(BUILD)/pictures/hbm_strip.sha256: flow/hbm_strip/picture.tcl $(strip_common) $(BUILD)/hbm_strip/final/hbm_strip.def \
   $(STRIP_TILE_LEF) $(strip_lefs) FORCE

@@ -2,12 +2,10 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${WORK:-$root/build/tb}
-# the folder that holds rtl/ and tb/, the patched copy for Release 1.1
-sources=${SOURCES:-$root}
+work=$root/build/tb
 depths=${DEPTHS:-"3 4 5 6"}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-bench="$sources/tb/hbm_ref_pkg.sv $sources/tb/hbm_bench_pkg.sv $sources/tb/axil_master.sv $sources/tb/hbm_strip_tb.sv"
+bench="$root/tb/hbm_ref_pkg.sv $root/tb/hbm_bench_pkg.sv $root/tb/axil_master.sv $root/tb/hbm_strip_tb.sv"
 runs=("+test=workload +seed=1" "+test=phase +seed=9" "+test=slip +seed=10")
 
 if [ ! -f "$cells" ]; then
@@ -20,7 +18,7 @@ for depth in $depths; do
   dir=$work/depth_$depth
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
-  cp "$sources"/rtl/*.sv "$dir/rtl/"
+  cp "$root"/rtl/*.sv "$dir/rtl/"
 
   # the depth is the only change to the copy
   sed -i -E "s/(localparam int FIFO_DEPTH = )[0-9]+;/\1$depth;/" "$dir/rtl/hbm_pkg.sv"

@@ -3,8 +3,9 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/verify/lane_timing
-final=build/eco/hbm_tile/final
+build=${BUILD:-build}
+work=$build/verify/lane_timing
+final=$build/hbm_tile/final
 netlist=$final/hbm_tile.v
 spef=$final/hbm_tile.spef
 sdc=constraints/hbm_tile.sdc
@@ -29,7 +30,7 @@ fi
 
 start=$SECONDS
 router=${LANE_TIMING_PNR:-}
-[ -n "$router" ] || fail "no router command in LANE_TIMING_PNR, run make eco-lane-timing"
+[ -n "$router" ] || fail "no router command in LANE_TIMING_PNR, run make lane-timing-check"
 for file in "$netlist" "$spef" "$sdc"; do
   [ -s "$file" ] || fail "$file does not exist"
 done
@@ -58,27 +59,22 @@ for corner in "${corners[@]}"; do
 done
 
 # faults
-# shift_gate feeds a lane's port buffer from its inverter, past the gate that takes !scan_en.
-# hold_gate feeds two lane registers from the steering, past the gate that takes the enable.
+# shift_gate ties the scan_en pin of the gate in front of one lane port to its level in
+# function, so the lane follows its register in shift. hold_gate ties the enable pin of the
+# gate in front of two lane registers' data pins to its level with the channel open.
 simulated=$netlist
 if [ -n "$fault" ]; then
   simulated=$work/fault_$fault/hbm_tile.v
   mkdir -p "$(dirname "$simulated")"
   case $fault in
-    shift_gate) edits=("lane_gate_pc0_70 lane_gated_pc0_70 A") ;;
-    hold_gate) edits=("lane_hold_pc0_70 lane_held_pc0_70 D" "lane_hold_pc1_100 lane_held_pc1_100 D") ;;
+    shift_gate) gate=shift; lanes=("tsv_pc0_wr_lane[70]") ;;
+    hold_gate) gate=hold; lanes=("tsv_pc0_wr_lane[70]" "tsv_pc1_wr_lane[100]") ;;
     *) echo "usage: $0 [--fault shift_gate|hold_gate]"; exit 2 ;;
   esac
-  cp "$netlist" "$simulated"
-  for edit in "${edits[@]}"; do
-    read -r gate output pin <<< "$edit"
-    feed=$(sed -n "s/^ *[A-Za-z0-9_]* $gate (\.A(\([^)]*\)),\$/\1/p" "$simulated")
-    [ -n "$feed" ] || fail "$fault: no gate $gate"
-    sed -i "s/\.$pin($output)/.$pin($feed)/" "$simulated"
-    echo "fault $fault: $gate bypassed, .$pin($output) is now .$pin($feed)"
-  done
+  python3 tests/lane_timing/lane_fault.py "$netlist" "$simulated" $gate "${lanes[@]}" \
+    || fail "$fault: no gate found to tie"
   changed=$(diff "$netlist" "$simulated" | grep -c '^>')
-  [ "$changed" -eq ${#edits[@]} ] || fail "$fault: $changed netlist lines changed, ${#edits[@]} meant"
+  [ "$changed" -eq ${#lanes[@]} ] || fail "$fault: $changed netlist lines changed, ${#lanes[@]} meant"
 fi
 
 # runs

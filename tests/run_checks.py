@@ -14,29 +14,20 @@ TAIL_LINES = 30
 
 # name, cores, checks that must pass first, command
 # Longer checks stand first, because a free core goes to the first check that is ready.
-# The benches of Release 1.1 run with coverage and mutants, each level in two runs:
-# the bench with coverage, and the mutants, which need only the sources. In one run
-# the three model builds shared its cores, and the mutants ended last, at about
-# 24 minutes. Those of the frozen Release 1.0 run their tests alone, since neither
-# its RTL nor its bench changes.
-def eco_run(level, checks, cores, name):
-    return ["signoff", "run", f"signoff/{level}_eco.toml", "--only", f"lock,design,{checks}",
+# Each level's mutants run apart from its bench and coverage, since they need only the
+# sources. In one run the three model builds shared its cores, and the mutants ended last,
+# at about 24 minutes.
+def bench_run(level, checks, cores, name):
+    return ["signoff", "run", f"signoff/{level}.toml", "--only", f"lock,design,{checks}",
             "-j", str(cores), "--out", f"build/check/{name}"]
 
 
 CHECKS = [
-    ("eco_sources", 1, [], ["make", "eco-sources"]),
-    ("mutants_strip_eco", 4, ["eco_sources"], eco_run("hbm_strip", "mutants", 4, "mutants_strip_eco")),
-    ("bench_strip_eco", 3, ["eco_sources"], eco_run("hbm_strip", "bench,coverage", 3, "bench_strip_eco")),
-    ("mutants_tile_eco", 3, ["eco_sources"], eco_run("hbm_tile", "mutants", 3, "mutants_tile_eco")),
-    ("bench_tile_eco", 3, ["eco_sources"], eco_run("hbm_tile", "bench,coverage", 3, "bench_tile_eco")),
+    ("mutants_strip", 4, [], bench_run("hbm_strip", "mutants", 4, "mutants_strip")),
+    ("bench_strip", 3, [], bench_run("hbm_strip", "bench,coverage", 3, "bench_strip")),
+    ("mutants_tile", 3, [], bench_run("hbm_tile", "mutants", 3, "mutants_tile")),
+    ("bench_tile", 3, [], bench_run("hbm_tile", "bench,coverage", 3, "bench_tile")),
     ("tile_placement", 4, [], ["make", "tile-place"] + TOOL_THREADS),
-    ("bench_strip", 2, [],
-     ["signoff", "run", "signoff/hbm_strip.toml", "--only", "lock,design,bench",
-      "-j", "2", "--out", "build/check/bench_strip"]),
-    ("bench_tile", 2, [],
-     ["signoff", "run", "signoff/hbm_tile.toml", "--only", "lock,design,bench",
-      "-j", "2", "--out", "build/check/bench_tile"]),
     ("strip_synthesis", 4, [], ["make", "synth-strip"] + TOOL_THREADS),
     ("tile_views", 4, ["tile_placement"], ["make", "tile-views"] + TOOL_THREADS),
     ("tile_equivalence", 4, ["tile_placement"],
@@ -51,7 +42,7 @@ CHECKS = [
     # verilator builds with -j 4, then each run takes one core
     ("fifo_jitter", 4, [], ["bash", "tests/fifo_jitter.sh"]),
     ("four_state", 1, [], ["bash", "tests/four_state.sh"]),
-    ("software_order", 2, ["eco_sources"], ["bash", "tests/software_order.sh"]),
+    ("software_order", 2, [], ["bash", "tests/software_order.sh"]),
     ("tile_floorplan", 1, ["tile_placement"], ["make", "tile-floorplan-check"] + TOOL_THREADS),
 ]
 

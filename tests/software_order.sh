@@ -3,7 +3,6 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-sources=build/eco/src
 bench_patch=tests/software_order/hbm_strip_tb.patch
 work=build/verify/software_order
 tests="map_open open_unmapped"
@@ -25,11 +24,10 @@ elif [ $# -gt 0 ]; then
 fi
 
 # patched copy
-[ -f "$sources/applied" ] || give_up "no patched sources in $sources, run make eco-sources"
 [ -f "$bench_patch" ] || give_up "no $bench_patch"
 rm -rf "$work"
 mkdir -p "$work"
-cp -r "$sources/rtl" "$sources/tb" "$work/" || give_up "cannot copy $sources"
+cp -r rtl tb "$work/" || give_up "cannot copy rtl/ and tb/"
 patch -s -t -p1 --no-backup-if-mismatch -d "$work" < "$bench_patch" || give_up "$bench_patch does not apply"
 if [ -n "$fault" ]; then
   [ -f "tests/faults/$fault.patch" ] || give_up "no tests/faults/$fault.patch"

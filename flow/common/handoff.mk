@@ -1,28 +1,7 @@
 HANDOFF ?= $(BUILD)/handoff
 STRIP_ROUTED_VIEWS ?= $(STRIP_BUILD)/views_routed
-
-# The hand-off is of Release 1.1 unless RELEASE = 1.0 is given.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-HANDOFF_TILE_FINAL = $(TILE_BUILD)/final
-HANDOFF_TILE_VIEWS = $(TILE_ROUTED_VIEWS)
-HANDOFF_STRIP_GDS = $(STRIP_FINAL)/hbm_strip.gds
-HANDOFF_STRIP_VIEWS = $(STRIP_ROUTED_VIEWS)
-HANDOFF_DESIGN = designs/hbm_strip.json
 HANDOFF_TILE_SIGNOFF ?= $(TILE_SIGNOFF)
 HANDOFF_STRIP_SIGNOFF ?= $(STRIP_SIGNOFF)
-else
-HANDOFF_TILE_FINAL = $(ECO_TILE_FINAL)
-HANDOFF_TILE_VIEWS = $(ECO_TILE_VIEWS)
-HANDOFF_STRIP_GDS = $(ECO_BUILD)/hbm_strip/final/hbm_strip.gds
-HANDOFF_STRIP_VIEWS = $(ECO_BUILD)/hbm_strip/views_routed
-HANDOFF_DESIGN = designs/hbm_strip_eco.json
-HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/hbm_tile_eco
-HANDOFF_STRIP_SIGNOFF ?= $(BUILD)/signoff/hbm_strip_eco
-endif
-handoff_tile_libs = TILE_LIB_SLOW=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_slow.lib) \
-  TILE_LIB_FAST=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_fast.lib) \
-  TILE_LIB_TYPICAL=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_typical.lib)
 HANDOFF_CHECK ?= $(BUILD)/verify/check_views
 HANDOFF_WORKLOAD ?= $(BUILD)/verify/workload
 HANDOFF_CORNERS = slow typical fast
@@ -41,31 +20,31 @@ extraction_fast = FF
 handoff: $(HANDOFF)/manifest.json
 
 # strip views
-strip-routed-views: $(HANDOFF_STRIP_VIEWS)/hbm_strip.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STRIP_VIEWS)/hbm_strip_$(corner).lib)
+strip-routed-views: $(STRIP_ROUTED_VIEWS)/hbm_strip.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(STRIP_ROUTED_VIEWS)/hbm_strip_$(corner).lib)
 
 # run VIEW: the view's log is kept, and its tail is shown if it fails
 define strip_view_stage
 	@mkdir -p $(STRIP_BUILD)/logs $(@D)
-	$(strip_environment) $(handoff_tile_libs) STRIP_VIEW=$(1) STRIP_VIEW_DIR=$(abspath $(HANDOFF_STRIP_VIEWS)) \
+	$(strip_environment) STRIP_VIEW=$(1) STRIP_VIEW_DIR=$(abspath $(STRIP_ROUTED_VIEWS)) \
 	  $(PNR) $(STRIP_FLOW)/8_views.tcl > $(STRIP_BUILD)/logs/8_views_$(1).log 2>&1 \
 	  || { tail -n 20 $(STRIP_BUILD)/logs/8_views_$(1).log; rm -f $@; exit 1; }
 	@grep -h '^stage ' $(STRIP_BUILD)/logs/8_views_$(1).log
 endef
 
-$(HANDOFF_STRIP_VIEWS)/hbm_strip.lef: $(STRIP_FLOW)/8_views.tcl $(strip_common) $(STRIP_FINAL)/hbm_strip.odb
+$(STRIP_ROUTED_VIEWS)/hbm_strip.lef: $(STRIP_FLOW)/8_views.tcl $(strip_common) $(STRIP_FINAL)/hbm_strip.odb
 	$(call strip_view_stage,lef)
 
-$(HANDOFF_STRIP_VIEWS)/hbm_strip.spef: $(STRIP_FLOW)/8_views.tcl $(strip_common) $(STRIP_FINAL)/hbm_strip.odb
+$(STRIP_ROUTED_VIEWS)/hbm_strip.spef: $(STRIP_FLOW)/8_views.tcl $(strip_common) $(STRIP_FINAL)/hbm_strip.odb
 	$(call strip_view_stage,spef)
 
-$(HANDOFF_STRIP_VIEWS)/hbm_strip_%.lib: $(STRIP_FLOW)/8_views.tcl $(strip_common) $(STRIP_SDC) \
-  $(HANDOFF_STRIP_VIEWS)/hbm_strip.spef $(HANDOFF_TILE_VIEWS)/hbm_tile_%.lib
+$(STRIP_ROUTED_VIEWS)/hbm_strip_%.lib: $(STRIP_FLOW)/8_views.tcl $(strip_common) $(STRIP_SDC) \
+  $(STRIP_ROUTED_VIEWS)/hbm_strip.spef $(STRIP_TILE_VIEWS)/hbm_tile_%.lib
 	$(call strip_view_stage,$*)
 
-# copies LEVEL,FINAL,VIEWS,GDS: layout, netlist and views of a level
+# copies LEVEL,FINAL,VIEWS: layout, netlist and views of a level
 define handoff_copies
-$(HANDOFF)/$(1)/$(1).gds: $(4)
+$(HANDOFF)/$(1)/$(1).gds: $(2)/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -89,8 +68,8 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $(3)/parasitics/$(extraction_$(2)).spef
 	cp $$< $$@
 endef
 
-$(eval $(call handoff_copies,hbm_tile,$(HANDOFF_TILE_FINAL),$(HANDOFF_TILE_VIEWS),$(HANDOFF_TILE_FINAL)/hbm_tile.gds))
-$(eval $(call handoff_copies,hbm_strip,$(STRIP_FINAL),$(HANDOFF_STRIP_VIEWS),$(HANDOFF_STRIP_GDS)))
+$(eval $(call handoff_copies,hbm_tile,$(TILE_FINAL),$(TILE_ROUTED_VIEWS)))
+$(eval $(call handoff_copies,hbm_strip,$(STRIP_FINAL),$(STRIP_ROUTED_VIEWS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,hbm_tile,$(corner),$(HANDOFF_TILE_SIGNOFF))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,hbm_strip,$(corner),$(HANDOFF_STRIP_SIGNOFF))))
 
@@ -108,19 +87,18 @@ $(HANDOFF)/$(1)/$(1)_$(2).sdc: flow/common/mode_sdc.tcl constraints/$(1).sdc $(c
 	  $(PNR) $$< > $(5)/mode_$(2).log 2>&1 || { tail -n 20 $(5)/mode_$(2).log; rm -f $$@; exit 1; }
 endef
 
-strip_mode_macros = MODE_MACRO_SLOW=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_slow.lib) \
-  MODE_MACRO_FAST=$(abspath $(HANDOFF_TILE_VIEWS)/hbm_tile_fast.lib)
+strip_mode_macros = MODE_MACRO_SLOW=$(abspath $(STRIP_TILE_LIB_SLOW)) MODE_MACRO_FAST=$(abspath $(STRIP_TILE_LIB_FAST))
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_tile,$(mode),$(HANDOFF_TILE_FINAL)/hbm_tile.odb,$(HANDOFF_TILE_FINAL)/hbm_tile.spef,$(BUILD)/verify/handoff_logs,)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_strip,$(mode),$(STRIP_FINAL)/hbm_strip.odb,$(HANDOFF_STRIP_VIEWS)/hbm_strip.spef,$(BUILD)/verify/handoff_logs,$(strip_mode_macros))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_tile,$(mode),$(TILE_FINAL)/hbm_tile.odb,$(TILE_FINAL)/hbm_tile.spef,$(BUILD)/verify/handoff_logs,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_constraints,hbm_strip,$(mode),$(STRIP_FINAL)/hbm_strip.odb,$(STRIP_ROUTED_VIEWS)/hbm_strip.spef,$(BUILD)/verify/handoff_logs,$(strip_mode_macros))))
 
 # peak-load activity
 # The bench's workload runs on both final netlists, and the run must pass.
-$(HANDOFF)/hbm_strip/hbm_strip_workload.saif: tests/workload_sources.py tests/scan_shift.py $(HANDOFF_DESIGN) \
-  $(STRIP_FINAL)/hbm_strip.v $(HANDOFF_TILE_FINAL)/hbm_tile.v $(ECO_SRC)/applied
+$(HANDOFF)/hbm_strip/hbm_strip_workload.saif: tests/workload_sources.py tests/scan_shift.py designs/hbm_strip.json \
+  $(STRIP_FINAL)/hbm_strip.v $(TILE_FINAL)/hbm_tile.v
 	@mkdir -p $(@D)
-	python3 tests/workload_sources.py --design $(HANDOFF_DESIGN) --work $(HANDOFF_WORKLOAD) \
-	  --netlist $(STRIP_FINAL)/hbm_strip.v --netlist $(HANDOFF_TILE_FINAL)/hbm_tile.v
+	python3 tests/workload_sources.py --design designs/hbm_strip.json --work $(HANDOFF_WORKLOAD) \
+	  --netlist $(STRIP_FINAL)/hbm_strip.v --netlist $(TILE_FINAL)/hbm_tile.v
 	$(call workload_activity,$(HANDOFF_WORKLOAD),$@)
 
 # drop at each tile instance, from both sign-off runs
@@ -147,14 +125,14 @@ HANDOFF_FILES = $(call handoff_level_files,hbm_tile) $(call handoff_level_files,
 handoff-check: $(HANDOFF_CHECK)/report.txt
 
 $(HANDOFF_CHECK)/report.txt: tests/check_views.py tests/check_views.tcl $(STRIP_FINAL)/hbm_strip.def \
-  $(STRIP_FINAL)/hbm_strip.odb $(STRIP_SDC) $(HANDOFF_STRIP_VIEWS)/hbm_strip.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/hbm_tile_$(corner).lib) \
+  $(STRIP_FINAL)/hbm_strip.odb $(STRIP_SDC) $(STRIP_ROUTED_VIEWS)/hbm_strip.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(STRIP_TILE_VIEWS)/hbm_tile_$(corner).lib) \
   $(HANDOFF)/hbm_strip/hbm_strip.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/hbm_strip/hbm_strip_$(corner).lib)
 	@mkdir -p $(@D)
-	$(strip_environment) $(handoff_tile_libs) python3 tests/check_views.py --router "$(PNR)" --work $(@D) \
+	$(strip_environment) python3 tests/check_views.py --router "$(PNR)" --work $(@D) \
 	  --def $(STRIP_FINAL)/hbm_strip.def --lef $(HANDOFF)/hbm_strip/hbm_strip.lef --skip 'rst_*' \
 	  $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(HANDOFF)/hbm_strip/hbm_strip_$(corner).lib \
-	    --spef $(corner)=$(HANDOFF_STRIP_VIEWS)/hbm_strip.spef) \
+	    --spef $(corner)=$(STRIP_ROUTED_VIEWS)/hbm_strip.spef) \
 	  $(addprefix --point ,$(VIEW_CHECK_POINTS)) --tolerance $(VIEW_TOLERANCE_PS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@tail -n 1 $@

@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -25,12 +27,12 @@ def read_run(level, folder, build):
     report_path = os.path.join(folder, "report.json")
     with open(report_path) as handle:
         report = json.load(handle)
+    shown = os.path.relpath(report_path, CHECKOUT)
     faults = []
     if report.get("verdict") != "PASS":
-        faults.append(f"{level}: verdict {report.get('verdict')} in {report_path}")
-    # the level's own configuration, or that of its Release 1.1 ECO
-    if report.get("name") not in (level, f"{level}_eco"):
-        faults.append(f"{level}: {report_path} is the run of {report.get('name')}")
+        faults.append(f"{level}: verdict {report.get('verdict')} in {shown}")
+    if report.get("name") != level:
+        faults.append(f"{level}: {shown} is the run of {report.get('name')}")
     changed = []
     for name, recorded in sorted(report.get("inputs", {}).items()):
         path = os.path.join(build, name[len("build/"):]) if name.startswith("build/") else name
@@ -42,9 +44,9 @@ def read_run(level, folder, build):
         else:
             changed.append(name)
     if not report.get("inputs"):
-        faults.append(f"{level}: {report_path} records no inputs")
-    run = {"folder": os.path.abspath(folder), "verdict": report.get("verdict"), "signoff": report.get("version"),
-           "report_sha256": sha256(report_path), "sources_changed_since": changed}
+        faults.append(f"{level}: {shown} records no inputs")
+    run = {"folder": os.path.relpath(folder, CHECKOUT), "verdict": report.get("verdict"),
+           "signoff": report.get("version"), "report_sha256": sha256(report_path), "sources_changed_since": changed}
     return run, faults
 
 
