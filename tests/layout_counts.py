@@ -9,7 +9,8 @@ FILLER = re.compile(r"^(FILLER|DECAP)", re.I)
 CLOCK_NAMES = ("clkbuf", "clkload", "trunk_", "cfg_delay")
 PORT_NAMES = re.compile(r"^(input|output)\d+$|_port_buffer\d*$")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+NET = r"\\\S+\s|[^\s(){},]+"
+PIN = re.compile(rf"\.(\w+)\s*\(\s*(\{{(?:\s*(?:{NET})\s*,?)*\}}|(?:{NET})?)\s*\)\s*,?")
 DECLARATION = re.compile(r"^(input|output|inout|wire)\b\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", re.S)
 KINDS = ("hold buffers", "port buffers", "clock cells", "others", "taps", "fillers")
 
@@ -20,6 +21,13 @@ class NetlistError(Exception):
 
 def bare(name):
     return name.strip().lstrip("\\")
+
+
+def nets_of(text):
+    text = text.strip()
+    if text.startswith("{"):
+        return [bare(net) for net in re.findall(NET, text[1:-1])]
+    return [bare(text)] if text else []
 
 
 def read_module(path):
@@ -57,7 +65,12 @@ def read_module(path):
         instance = INSTANCE.match(statement)
         if instance is None:
             raise NetlistError(f"unparsed statement: {statement[:80]}")
-        pins = {pin: bare(net) for pin, net in PIN.findall(instance.group(3))}
+        connections = instance.group(3)
+        pins = {}
+        for match in PIN.finditer(connections):
+            pins[match.group(1)] = nets_of(match.group(2))
+        if PIN.sub("", connections).strip():
+            raise NetlistError(f"unparsed connections of {instance.group(2)}")
         cells.append((instance.group(1), bare(instance.group(2)), pins))
     return ports, cells
 
@@ -67,9 +80,10 @@ def port_buffers(ports, cells):
     # between the port and the port buffer, so the names are matched as well.
     users = {}
     for index, (_, _, pins) in enumerate(cells):
-        for net in pins.values():
-            if net in ports:
-                users.setdefault(net, []).append(index)
+        for nets in pins.values():
+            for net in nets:
+                if net in ports:
+                    users.setdefault(net, []).append(index)
     found = set()
     for net, indices in users.items():
         if len(indices) == 1 and cells[indices[0]][0].startswith("BUF"):
@@ -103,15 +117,16 @@ def main():
     except NetlistError as error:
         print(f"LAYOUT COUNTS FAIL: {error}")
         return 2
-    cells = [cell for cell in cells if CELL.match(cell[0])]
-    if not cells:
-        print(f"LAYOUT COUNTS FAIL: no ASAP7 cell found in {arguments.netlist}")
-        return 2
 
+    # tiles count as users of a port's net, though not as cells
     buffers = port_buffers(ports, cells)
     counts = dict.fromkeys(KINDS, 0)
     for index, (master, name, _) in enumerate(cells):
-        counts[kind(master, name, index in buffers)] += 1
+        if CELL.match(master):
+            counts[kind(master, name, index in buffers)] += 1
+    if sum(counts.values()) == 0:
+        print(f"LAYOUT COUNTS FAIL: no ASAP7 cell found in {arguments.netlist}")
+        return 2
     placed = sum(counts[name] for name in KINDS[:4])
 
     for name in KINDS:
