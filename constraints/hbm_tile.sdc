@@ -70,8 +70,12 @@ set top_least -15
 port_budget clk_phy $phy_budget phy_* $top_least
 port_budget clk_core $tsv_budget tsv_* $top_least
 port_budget clk_core $cfg_budget cfg_*
-port_budget clk_core $other_budget {scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
-port_budget clk_phy $other_budget {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
+# Scan inputs come from the strip's ports or from the last flop of the tile before in the
+# chain, through the strip's trunk in the same way, and take the same least delay.
+port_budget clk_core $other_budget {scan_en scan_out[0] scan_out[1]}
+port_budget clk_core $other_budget {scan_in[0] scan_in[1]} $top_least
+port_budget clk_phy $other_budget {scan_out[2] scan_out[3]}
+port_budget clk_phy $other_budget {scan_in[2] scan_in[3]} $top_least
 
 # In layout mode scan_en stays timed into the registers at the functional period, which
 # keeps its tree fast. Its path to the write lanes, which it holds low in shift, must end

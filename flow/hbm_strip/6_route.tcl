@@ -46,6 +46,10 @@ if {$setup_slack < $slack_floor || $hold_slack < 0} {
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 
 # repair on extracted wires
+# The repair aims 6 ps beyond the margin, because sign-off read two scan
+# links between clk_cfg gate branches 4.1 ps below zero where the router's
+# extraction read 1.8 ps.
+set routed_hold_margin 6
 with_hold_cells {source [file join $common_dir ../../tools/hooks/strip_route.tcl]}
 
 write_db $out_dir/hbm_strip.odb
