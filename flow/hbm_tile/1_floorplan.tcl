@@ -25,29 +25,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Taps take one cell at each row end and about one every two tap distances, so
-# they are counted into the area that sets the core.
+# The outline was fixed at the RTL freeze from the first synthesis, at 54% of
+# the core after scan with its taps and at 1:1.7, and later netlists keep it.
 set tap [$db findMaster $tap_master]
 set site [$tap getSite]
 set site_width [$block dbuToMicrons [$site getWidth]]
 set row_height [$block dbuToMicrons [$site getHeight]]
-set tap_area [master_area $tap]
-set core_area [expr {$cell_area / $core_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area / $core_aspect)}]
-  set rows [expr {int(ceil($core_width * $core_aspect / $row_height))}]
-  set taps [expr {$rows * (2 + $core_width / (2.0 * $tap_distance))}]
-  set core_area [expr {($cell_area + $taps * $tap_area) / $core_utilization}]
-}
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: %d cells, %d flops, %.1f um2 after scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-  [llength [$block getInsts]] $flops $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %d cells, %d flops, %.1f um2 after scan, %.1f%% of a core of %.3f x %.3f um, die %.3f x %.3f um" \
+  [llength [$block getInsts]] $flops $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+  $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -18,8 +18,11 @@ set sdc_file [setting_from_env TILE_SDC $root_dir/constraints/hbm_tile.sdc]
 set_thread_count 4
 
 # floorplan
+# planned at the RTL freeze, and kept as the outline below
 set core_utilization 0.54
 set core_aspect 1.7
+set core_sites 1467
+set core_rows 499
 set core_margin 1.08
 set tap_distance 25
 
