@@ -47,7 +47,7 @@ proc port_budget {clock delay patterns {least 0}} {
   }
   if {[llength $outputs]} {
     set_output_delay {*}$reference -max $delay $outputs
-    set_output_delay {*}$reference -min 0 $outputs
+    set_output_delay {*}$reference -min $least $outputs
   }
 }
 
@@ -63,9 +63,10 @@ if {$shift_mode} {
   set other_budget [expr {0.5 * $period}]
 }
 
-# Inputs from the strip's ports may arrive up to 15 ps before the mean arrival, because the
-# strip's trunk to the tile pin is derated early and late without common path. The tile takes
-# that hold delay next to its port registers, where the strip's south band has no room for it.
+# Inputs from the strip's ports may arrive up to 15 ps before the mean arrival, and outputs to
+# them are taken up to 15 ps after it, because the strip's trunk to the tile pin is derated
+# early and late without common path. The tile takes that hold delay next to its port
+# registers, where the strip's south band has no room for it.
 set top_least -15
 port_budget clk_phy $phy_budget phy_* $top_least
 port_budget clk_core $tsv_budget tsv_* $top_least
