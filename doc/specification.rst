@@ -768,14 +768,15 @@ above. Every strip port has a least delay of 0 ps at the strip's mean
 register arrival, as the specification gives it. The tile's least delays
 are set so that the hold delay of its port paths lies inside the tile.
 
-=======================  ============  ================
-tile ports               clock         least delay (ps)
-=======================  ============  ================
-``phy_`` inputs          ``clk_phy``   -15
-``tsv_`` inputs          ``clk_core``  -15
-``cfg_`` inputs          ``clk_core``  0
-every output             its clock     0
-=======================  ============  ================
+============================  ============  ================
+tile ports                    clock         least delay (ps)
+============================  ============  ================
+``phy_`` inputs and outputs   ``clk_phy``   -15
+``tsv_`` inputs and outputs   ``clk_core``  -15
+``scan_in``                   its clock     -15
+``cfg_`` inputs and outputs   ``clk_core``  0
+``scan_out``                  its clock     0
+============================  ============  ================
 
 A strip input reaches the tile pin through a port buffer and some wire, so
 on its own it arrives after the mean register arrival. The tile's
@@ -783,9 +784,14 @@ registers, however, are clocked through the strip's trunk, about 150 ps at
 the fast corner, and the early and late derates of 5% take that part of the
 clock path without a common path, which gives 0.1 x 150 ps, or 15 ps. A
 least delay of
--15 ps at the tile's inputs from the strip's ports covers it. The ``cfg_``
-paths run between registers that share the trunk up to their slice, so
-their inputs keep 0 ps.
+-15 ps at the tile's inputs from the strip's ports covers it. An output to
+a strip port is captured against the same trunk, late by up to the same
+amount, so it takes -15 ps as well (a least output delay below 0 asks the
+output to stay until after the reference edge). The ``scan_in`` ports come
+from the strip's ports or from the last flop of the tile before in the
+chain, through the trunk in the same way. The ``cfg_`` paths run between
+registers that share the trunk up to their slice, so they keep 0 ps, as do
+the ``scan_out`` ports, whose far end is another tile's ``scan_in``.
 
 The delay belongs in the tile. The tile has room next to its port registers
 (64% of its core is cells), whereas the south band is where the strip is
@@ -811,26 +817,15 @@ constraints, against the planned 12,000. The counts are given in the run
 records, section First synthesis and FIFO depth. The limits hold twice the
 planned cells of each level as a ceiling.
 
-Release 1.1 ECO
----------------
+Write lanes of a closed channel
+-------------------------------
 
-Release 1.1 holds the TSV write lanes of a closed channel low, and every
-write lane low in scan shift. It is made as an ECO on the routed tile of
-Release 1.0. The strip's own layout does not change, and only the tile's
-GDS and views inside it do. The frozen RTL, testbench and flow scripts
-stay as they are, so ``make`` still rebuilds the 1.0 databases. The RTL and
-testbench changes are the patches in ``eco/``, which the build applies to a
-copy, and the patched RTL is synthesized only as the reference for
-equivalence.
-
-Logic change
-~~~~~~~~~~~~
-
-Each of the 152 lane registers of a pseudo-channel (``lanes`` of
-``write_steering``) loads its steered data only while the tile's enable
-register (``enable``, the register of ``cfg_enable``) is set, and loads 0
-otherwise. Each write lane port is then the lane register ANDed with
-``!scan_en``:
+From Release 1.1 on, every TSV write lane of a closed channel is low, and
+every write lane is low in scan shift. Each of the 152 lane registers of a
+pseudo-channel (``lanes`` of ``write_steering``) loads its steered data
+only while the tile's enable register (``enable``, the register of
+``cfg_enable``) is set, and loads 0 otherwise. Each write lane port is then
+the lane register ANDed with ``!scan_en``:
 
 .. code-block:: text
 
@@ -844,71 +839,243 @@ A closed channel's ports come straight from registers that hold 0, so they
 cannot glitch at the close. A gate at the port that took the enable
 register would race the new lane data after each edge and pass pulses of
 up to 110 ps at the slow corner. ``scan_en`` is held in each mode, so the
-port gate holds the lanes low in every shift cycle without such a race.
-No register is added, so the clock tree, the scan chains and the
-registers' names stay as released.
+port gate holds the lanes low in every shift cycle without such a race,
+provided that ``scan_en`` reaches the gates before the first shift edge.
+The tile's layout constraints therefore time ``scan_en`` into the
+registers at the functional period and bound its path to the write lanes
+to half a period after both port budgets. Release 1.1 made this change as
+an ECO on the routed tile of Release 1.0 (run record "Release 1.1: the ECO
+that holds a closed channel's write lanes low"). From Release 1.2 it is
+part of the RTL, and both levels are laid out from it.
 
-Each lane register drives its port through an inverter (the scan flop has
-only an inverted output) and the port buffer. The hold gate goes between
-the steering logic and the register's data pin, and the shift gate between
-the inverter and the port buffer. Each net that a gate splits keeps its
-single load. The enable register also has only an inverted output, which
-one inverter turns into the enable of both pseudo-channels, and
-``!scan_en`` comes from an inverter on the branch of the ``scan_en`` tree
-that serves each pseudo-channel's valid register.
+Release 1.2
+-----------
 
-=======================  =====  ===========================================================
-cell                     count  place
-=======================  =====  ===========================================================
-``AND2x2`` (LVT)         304    hold gates, at each lane register's data pin
-``AND2x2`` (LVT)         304    shift gates, between each lane's inverter and its port buffer
-``INVx8`` (LVT)          1      at the enable register, driving both enable trees
-``INVx2`` (LVT)          2      at each valid register, the inverted scan enable
-``BUFx6f`` (LVT)         4      a root for each tree, in the middle of its gates
-``BUFx4f`` (LVT)         40     a leaf for each run of 16 gates, in the middle of the run
-total                    655
-=======================  =====  ===========================================================
+Release 1.2 is a new layout of both levels with the function, ports,
+outline, pins, pin order, tile placement, channels and power grid of
+Release 1.1. It takes out the cells that served margins rather than the
+function. This section gives, for each class of such cells, its cause, its
+fix and the figures expected after the fix. The figures of Release 1.1
+come from its build at 8857b5d (``tests/layout_counts.py``,
+``tests/hold_classes.tcl`` at the fast corner on sign-off's extraction, and
+``tests/power_groups.tcl`` on sign-off's workload power run). The expected
+figures of 1.2 come from the layouts of the flow before sign-off.
 
-The lane registers, inverters and port buffers lie in the top 7 um of the
-tile, under the TSV pins, with pc0 from x = 1 to 36 um and pc1 from 45 to
-80 um. The valid registers sit between the two banks. The enable register
-lies 95 um away, in the middle of the core, so the one net that crosses
-the tile has its own inverter there. The added cells are LVT, and the SLVT
-share does not change.
-
-Each added cell is placed at its target and legalized with every cell of
-Release 1.0 locked, so none of them moves. Fill is taken out first and put
-back around the added cells, and the rows stay full. Only the nets whose
-pins changed are rerouted, and the router runs incrementally from the
-released wires.
-
-Timing
-~~~~~~
-
-In functional mode, ``scan_en`` is held low. Each lane's path to its port
-gains one ``AND2x2``, and each steered path to a lane register gains one
-too. The enable register's new paths end at the 304 lane registers,
-within the cycle and far from critical. On the flow's extracted wires the
-lane ports keep 205 ps of setup slack at the slow corner and 51 ps of
-hold slack at the fast corner, and the lane registers 513 ps and 38 ps.
-
-In shift mode, ``scan_en`` is held high, the lanes are held low, and no
-path ends at a lane port. The timing views, which are written with
-``scan_en`` free, gain an arc from ``scan_en`` to each lane. At the strip
-both modes hold ``scan_en`` constant, so the arc is never timed.
-
-The strip's paths from each tile's lane pin to its TSV port are those of
-1.0 with the tile's new clock-to-output. Its own cells, wires and
-constraints do not change.
-
-Release 1.1 sign-off
+Cells in Release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Each level has a sign-off configuration of its own for the ECO,
-``signoff/hbm_tile_eco.toml`` and ``signoff/hbm_strip_eco.toml``. Each
-includes the locked limits of its level and what the level's 1.0
-configuration holds, names the patched RTL, and compares the final layout
-with the released one in its ``[frozen]`` table. The tile keeps its ports,
-pins, pin order, outline, clock tree and placement, with at most twice the
-planned 655 cells added. The strip keeps everything, and adds, moves and
-removes no cell.
+=============================  ======  =========  ===========  ===========
+class                          cells   area um2   tile mW      strip mW
+=============================  ======  =========  ===========  ===========
+tile hold buffers              7,687   570.8      1.292
+tile port buffers              1,535   113.3      0.591
+strip port buffers             10,723  782.3                   5.309
+strip hold buffers             194     16.6                    0.005
+clock tree, tile and strip     882     162.7      3.550        2.234
+registers                                         11.453       2.560
+other logic                                       3.807        0.087
+total                                  6,872.9    20.693       10.148 own
+=============================  ======  =========  ===========  ===========
+
+The strip's power at the workload is its own 10.148 mW and eight tiles,
+175.69 mW, so the tiles' hold buffers draw 10.3 mW of it and the strip's
+port buffers 5.3 mW.
+
+The tile's hold buffers by the end that they serve, against the hold cells
+of the working layout of 1.2 (the same script on sign-off's extraction of
+that layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends
+     - 1.1 buffers
+     - 1.1 ends
+     - 1.1 ends that meet hold without them
+     - 1.1 least slack without them (ps)
+     - 1.2 cells
+     - 1.2 ends
+   * - scan links (``SI``)
+     - 4,417
+     - 4,400
+     - 4,395
+     - -23.0
+     - 6
+     - 4
+   * - PHY and TSV input registers
+     - 3,082
+     - 642
+     - 2
+     - -37.7
+     - 1,239
+     - 642
+   * - crossings and reset synchronizers
+     - 0
+     - 0
+     - 0
+     -
+     - 0
+     - 0
+   * - other functional (map registers, ``enable``, ``parity_check``)
+     - 188
+     - 116
+     - 1
+     - -26.1
+     - 142
+     - 123
+
+The slack without them is each end's fastest path less the delay of its
+hold buffers, with the wires kept and the 8 ps hold uncertainty in.
+
+Causes
+~~~~~~
+
+Padding. The tile's repairs asked for 15 ps of hold beyond the 8 ps
+uncertainty, and the router's hold repair also pads ends that already
+meet its margin. 4,395 of the 4,400 scan links meet hold without their
+buffer, with 0 to 15 ps to spare, so their 4,406 buffers fill the margin
+alone. The scan links do not miss hold. A link from a register's ``QN`` to
+the next register's ``SI`` has about 35 ps of clock-to-output, and the
+chains, stitched by location before the clock tree, join registers whose
+clock arrivals differ by a few picoseconds at most. The five links that
+miss are four chain heads fed from ``scan_in`` ports, which miss for the
+reason of the port inputs below, and one link 0.2 ps short.
+
+The 15 ps margin. It was set as 6 to 11 ps for the difference between
+global-route estimates and extraction, and 4 to 6 ps for what flat timing
+might take from hold inside the tile. The first part is real: on the 1.1
+flow, hold read 15.0 ps on global routes after repair and 3.2 ps on the
+extracted wires. The second was not seen in this design. Flat timing reads
+a path inside the tile with both clock paths through the strip's trunk, and
+the pessimism of that common path is removed, so each tile instance's
+worst internal hold equals the tile's own within 0.2 ps (3.69 against 3.5
+ps on the first layout of 1.2). Flat timing does differ from the tile at
+the tile's inputs from the strip, which the least delays cover.
+
+PHY and TSV inputs. The input delay of a port counts from the register
+nearest the mean arrival, taken early, and the capturing register is
+clocked late, with no common path. The 20.7 ps between the two, the 15 ps
+least delay, the 8 ps uncertainty and a hold time of about 6 ps come to
+about 50 ps, of which the port buffer and its wire give 12 ps. These ends
+need their delay. The dont-use list that bars the kit's fractional drives
+(``*xp*``) bars the kit's hold cells too, so each end took 4.8 ``BUFx2``
+of 11.5 ps each.
+
+Scan inputs. The ``scan_in`` ports of tiles 1 to 7 come from the last flop
+of the tile before, and those of tile 0 from the strip's ports, through
+the strip's trunk without common path, as the PHY and TSV inputs do.
+The 1.1 tile gave them a least delay of 0 ps, and its padding hid the
+difference. Without padding, flat timing missed hold by 0.1 ps at the
+first flop of chain 3 in ``u_tile0``.
+
+Tile outputs. The 1.1 tile's outputs to the strip's ports had a least
+delay of 0 ps, and its padding made them late enough for the strip. Without
+padding, the strip's global routes missed hold at 865 ends, most of them
+between a tile output pin and the strip's port buffer, because the strip
+captures them against its own reference, late through the trunk as the
+tile's inputs are early. The strip took 852 hold buffers there, and its cell
+area rose to 3,090 um2.
+
+Outline. The tile's floorplan sized its core from the netlist's area at 54%
+utilization. Synthesis of the RTL with the 1.1 change gives 24,663 cells,
+where the 1.0 netlist that set the outline had 655 fewer, so a first layout
+came out 81.594 x 137.16 um instead of 81.378 x 136.89 um, with every pin
+moved and a die of 11,191 um2 against the limit of 11,140 um2.
+
+Map inputs. The ``cfg_map``, ``cfg_enable`` and ``cfg_parity_check``
+inputs keep a least delay of 0 ps against the same early reference and
+miss by 9.5 ps (median) without hold delay.
+
+Strip port buffers. Sign-off's electrical check asks for a buffer or pad
+at every port that switches. It reads each tile by its timing view, in
+which a pin is logic, so a port wired to a tile pin fails even though the
+tile's own port buffer lies behind the pin. A layout without the strip's
+buffers at the 10,604 PHY and TSV ports that meet one tile pin failed the
+check at 9,362 ports (the rest had a hold buffer). Beside that check, the
+buffer adds about 12 ps to the boundary's hold. Without it and without a
+margin of the strip's own, the strip took 1,523 hold buffers, mostly on the
+TSV read lanes.
+
+Fixes
+~~~~~
+
+=============================  ==================================================
+cause                          fix
+=============================  ==================================================
+padding                        Both levels repair only the ends that miss the
+                               margin.
+estimate against extraction    Hold is repaired to the specification's margin
+                               alone (the SDC's 8 ps) on placement and global
+                               routes, then again on extracted wires after
+                               detailed routing, as a stage of the routing
+                               script that routes the changes. That repair
+                               aims 3 ps beyond the margin at the tile and
+                               6 ps at the strip, the largest gaps between
+                               the router's extraction and sign-off's seen on
+                               the first layouts (2.7 ps at the tile's map
+                               inputs, 5.9 ps at two strip scan links between
+                               ``clk_cfg`` gate branches).
+flat timing                    No margin. The tile's ``scan_in`` ports take the
+                               -15 ps least delay of the other inputs from the
+                               strip.
+tile outputs                   The ``phy_`` and ``tsv_`` outputs take a least
+                               delay of -15 ps, as the inputs do, so that the
+                               tile holds them past the strip's late capture
+                               next to its own output registers.
+outline                        The tile's core is fixed at the outline of the
+                               RTL freeze, 1,467 sites by 499 rows, and the
+                               strip, whose floorplan follows from the tile's
+                               size, comes out as before.
+hold buffers as ``BUFx2``      The kit's hold cells (``HB1xp67`` to ``HB4xp67``)
+                               are freed for hold repair alone and barred again
+                               after it. The port buffers and the nets between
+                               them and their ports are kept as they are, so
+                               that no repair turns a port buffer into a hold
+                               cell.
+scan links                     No change. Without padding, the tile's scan
+                               links take 6 hold cells, all at the four
+                               chain heads, and the chains keep their
+                               stitching by location.
+strip port buffers             None. Each port keeps its buffer, which the
+                               electrical check needs. The strip's hold repair
+                               follows the same rules as the tile's.
+=============================  ==================================================
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The figures below come from the flow's layouts of both levels at the
+fixes above, before any whole sign-off run. Power is estimated from 1.1's
+split: the tile loses its hold buffers' 1.292 mW and gains about 0.21 mW
+for 1,390 hold cells at the mean power of a 1.1 hold buffer. Each error
+covers the difference between two layouts of one level and the power that
+the estimate does not model.
+
+================================  ==============  ================  ===================
+figure                            Release 1.1     Release 1.2       goal in sign-off
+================================  ==============  ================  ===================
+tile hold buffers                 7,687           1,390 +- 150      at most 3,843
+tile placed cells                 38,490          31,850 +- 300
+tile cell area (um2)              6,872.9         6,490 +- 60       at most 6,550
+tile utilization after routing    64.4%           61%
+tile power (mW)                   20.69           19.6 +- 0.4       at most 20.0
+strip port buffers                10,723          10,723
+strip hold buffers                194             180 +- 100
+strip placed cells                26,654          26,250 +- 300     at most 20,000
+strip cell area (um2)             3,052.6         3,030 +- 20       at most 3,050
+strip power (mW)                  175.69          167.0 +- 3.4      at most 170.4
+================================  ==============  ================  ===================
+
+The bar of 20,000 placed cells at the strip cannot be met with a buffer at
+each port. The strip's own logic is 12,779 cells after synthesis, and with
+10,723 port buffers it comes to 23,502 before any clock or repair cell. A
+layout that joined the PHY and TSV ports straight to their tile pins had
+19,310 placed cells, and failed sign-off's electrical check.
+
+Setup at SS stays at 0 ps or more. Hold cells go only on ends that miss
+hold, and those have hundreds of picoseconds of setup, but the repairs'
+other results differ from one layout to the next: the working layout's
+worst setup path at SS, from a map register to a steered write register,
+has +74.9 ps, where 1.1 had +126.9 ps. The clock trees keep their settings,
+the grid is not touched, and the tile's current falls with its power, so
+the drop per tile instance falls a little.

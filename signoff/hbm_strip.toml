@@ -12,3 +12,12 @@ tile_views = "build/hbm_tile/views_routed"
 synth = "build/hbm_strip/synth/hbm_strip.v"
 def = "build/hbm_strip/final/hbm_strip.def"
 gds = "build/hbm_strip/final/hbm_strip.gds"
+
+# Release 1.2, from the Specification's expected figures plus their error
+[[goal]]
+figure = "power_mw"
+max = 170.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3050
