@@ -193,7 +193,8 @@ Release 1.1 ECO
 A reading of the Release 1.1 ECO plan and the requirements of that release
 found these cases. The plan then closed the lanes with an AND gate at each
 port that took ``(enable || tsv_wr_valid) && !scan_en``. The fixes are in
-the plan as it stands (Specification, section Release 1.1 ECO).
+the design as it stands (Specification, section Write lanes of a closed
+channel).
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +246,73 @@ open-channel operation. It did not cover strip timing with the ECO's
 views, gate-level simulation with delays, scan capture cycles, power-up
 before the resets act, or power and drop, which the sign-off runs of the
 release judge.
+
+Release 1.2
+-----------
+
+A reading of the Release 1.2 plan (Specification, section Release 1.2) and
+the requirements of that release, against the working layouts on which the
+plan's figures were taken, found these cases. It covered hold at the fast
+corner across the tile's edge in flat timing, the least delays with and
+without the strip's port buffers, scan shift hold inside the tile and
+between tiles, the ports' electrical limits, setup at the slow corner and
+the grid and drop, and found no failing case in the last five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - P1
+     - The strip's area goal sat at 3,052.5 um2, 1.5 um2 above the plan's
+       figure of 3,051 and just under the 1.1 figure of 3,052.6, which the
+       goal may not exceed. Two strip layouts of the plan measured 3,042.0
+       and 3,051.4 um2, and the plan's own range of 140 +- 60 hold buffers
+       alone spans about 8 um2, so a layout within the plan's error could
+       fail ``goals`` and the release.
+     - high
+     - After the tile's outputs took their least delay, the strip came to
+       3,029 um2, and the plan gives 3,030 +- 20 um2 with a goal of at most
+       3,050 um2. The layouts differed because their inputs did. A layout
+       is rebuilt exactly from the same files, so the release build gives
+       the figure of the build it is checked against.
+     - the strip's ``goals`` check in its record and ``--release`` runs
+       of one clean checkout, and ``tests/layout_counts.py`` on its netlist
+   * - P2
+     - The strip's bar of 20,000 placed cells cannot be met with a buffer
+       at each port, which sign-off's electrical check requires: 12,852
+       cells of the strip's own logic and 10,723 port buffers come to
+       23,575. The own check ``tests/layout_counts.py --cells-max 20000``
+       then fails at the end of ``make own-checks``, and the plan named one
+       attempt and no place for the miss.
+     - high
+     - The bar is listed as missed in the README, with its best figure
+       with sign-off passing, the layout without port buffers (17,230
+       placed cells by the same count) that failed the electrical check at
+       9,362 ports, and the cause. The own check stays in and fails, last
+       of the own checks, as a listed miss.
+     - ``make own-checks`` on the release build, and the README's table
+   * - P3
+     - The strip's repair on extracted wires aims 6 ps beyond the hold
+       margin at every end, and the strip's port buffers are not kept from
+       resizing as the tile's are. On an earlier layout it turned 277 port
+       buffers into hold cells, 265 of them on TSV read lanes of four
+       tiles, which flat timing shows at 7.5 to 22.1 ps of hold with a
+       plain buffer. Those cells count as port buffers, not as hold cells.
+     - medium
+     - Not changed for Release 1.2. On the release layout 14 of the
+       strip's port buffers are hold cells, and sign-off's electrical check
+       takes them as port buffers. The run record counts the strip's hold
+       cells by cell type as well as by name. Keeping the port buffers as
+       placed, and aiming the extra margin only at the ends where the router
+       and sign-off differ, are left open.
+     - the strip's electrical and slack checks, and the count of hold
+       cells by type in the run record "Release 1.2: hold and port buffers
+       recovered"
 
 Noted without a change
 ----------------------

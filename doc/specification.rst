@@ -1067,10 +1067,11 @@ strip power (mW)                  175.69          167.0 +- 3.4      at most 170.
 ================================  ==============  ================  ===================
 
 The bar of 20,000 placed cells at the strip cannot be met with a buffer at
-each port. The strip's own logic is 12,779 cells after synthesis, and with
-10,723 port buffers it comes to 23,502 before any clock or repair cell. A
+each port. The strip's own logic is 12,852 cells after synthesis, and with
+10,723 port buffers it comes to 23,575 before any clock or repair cell. A
 layout that joined the PHY and TSV ports straight to their tile pins had
-19,310 placed cells, and failed sign-off's electrical check.
+17,230 placed cells by the count of ``tests/layout_counts.py``, and failed
+sign-off's electrical check.
 
 Setup at SS stays at 0 ps or more. Hold cells go only on ends that miss
 hold, and those have hundreds of picoseconds of setup, but the repairs'

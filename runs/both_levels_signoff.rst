@@ -92,7 +92,7 @@ The strip's report, without its notes:
 
 .. code-block:: text
 
-   signoff 1.6d: hbm_strip (block, asap7); logs in /var/cache/hbm_release/signoff/hbm_strip
+   signoff 1.6d: hbm_strip (block, asap7); logs in build/signoff/hbm_strip
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing

@@ -307,8 +307,8 @@ eco-lane-timing``) took 127 s and applied the whole SDF at both corners
    IR PER TILE PASS: limit 3.0% per rail
    CHECK VIEWS PASS          worst difference +1.64 ps (tsv_ch3_pc0_wr_lane[137], slow, 0 ps, 3 fF), 2 ps allowed
    manifest: 24 files, 639.4 MB, commit 8857b5dea961, clean
-     hbm_tile: PASS in /work/r12/build/signoff/hbm_tile_eco, sources changed since: none
-     hbm_strip: PASS in /work/r12/build/signoff/hbm_strip_eco, sources changed since: none
+     hbm_tile: PASS in build/signoff/hbm_tile_eco, sources changed since: none
+     hbm_strip: PASS in build/signoff/hbm_strip_eco, sources changed since: none
 
 ``make release`` ran both levels side by side with seven jobs each. The
 strip's levels check reads the tile's record run, which ``make signoff``

@@ -134,8 +134,8 @@ and writes the manifest:
    BENCH PASS
    IR PER TILE PASS: limit 3.0% per rail
    manifest: 24 files, 632.4 MB, commit e4c845a188c8, clean
-     hbm_tile: PASS in /work/rel6/build/signoff/hbm_tile, sources changed since: none
-     hbm_strip: PASS in /work/rel6/build/signoff/hbm_strip, sources changed since: none
+     hbm_tile: PASS in build/signoff/hbm_tile, sources changed since: none
+     hbm_strip: PASS in build/signoff/hbm_strip, sources changed since: none
 
 The view check found no fault in the abstract (10,727 pins on M1 to M9),
 and the Liberty views differ from timing of the routed strip by at most

@@ -146,7 +146,7 @@ The strip's report:
 
 .. code-block:: text
 
-   signoff 1.6d: hbm_strip (block, asap7); logs in /var/cache/hbm_rel/release/hbm_strip
+   signoff 1.6d: hbm_strip (block, asap7); logs in build/release/hbm_strip
    PASS  slack        36 of 36 items passed, 571 s
    PASS  power        4 of 4 items passed, 1582 s
            note: each hbm_tile counts with the 20.75 mW of its own run
@@ -177,8 +177,8 @@ with a clean tree and both runs at PASS with no source changed since:
 
    IR PER TILE PASS: limit 3.0% per rail
    manifest: 24 files, 632.4 MB, commit 761659f50e04, clean
-     hbm_tile: PASS in /work/rel/build/release/hbm_tile, sources changed since: none
-     hbm_strip: PASS in /work/rel/build/release/hbm_strip, sources changed since: none
+     hbm_tile: PASS in build/release/hbm_tile, sources changed since: none
+     hbm_strip: PASS in build/release/hbm_strip, sources changed since: none
 
 ``make handoff-check`` had passed on the same views before: the strip's
 abstract has 10,727 pins on M1 to M9 with no fault against the layout, and

@@ -12,7 +12,7 @@ The verdict is SIGNOFF PASS. Its report, without the notes:
 
 .. code-block:: text
 
-   signoff 1.6d: hbm_tile (block, asap7); logs in /var/cache/hbm_release/signoff/hbm_tile
+   signoff 1.6d: hbm_tile (block, asap7); logs in build/signoff/hbm_tile
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
