@@ -14,48 +14,18 @@ hbm_strip,setup_slack_ns,0.094052
 hbm_strip,synth_cells,12852
 hbm_strip,timed_endpoints,37058
 hbm_strip,wire_length_um,260845
-hbm_strip_eco,bench_cycles_per_100_bursts,200
-hbm_strip_eco,bench_read_latency_cycles,6
-hbm_strip_eco,cell_area_um2,3052.59
-hbm_strip_eco,core_area_um2,114846
-hbm_strip_eco,die_area_um2,115813
-hbm_strip_eco,excepted_endpoints,72
-hbm_strip_eco,exceptions,4
-hbm_strip_eco,hold_slack_ns,0.005773
-hbm_strip_eco,max_delays_ns,0.941176
-hbm_strip_eco,period_ns,0.941176
-hbm_strip_eco,power_mw,175.693
-hbm_strip_eco,setup_slack_ns,0.094052
-hbm_strip_eco,synth_cells,12852
-hbm_strip_eco,timed_endpoints,37058
-hbm_strip_eco,wire_length_um,260845
 hbm_tile,bench_cycles_per_100_bursts,200
 hbm_tile,bench_read_latency_cycles,6
-hbm_tile,cell_area_um2,6814.21
+hbm_tile,cell_area_um2,6487.65
 hbm_tile,core_area_um2,10673
 hbm_tile,die_area_um2,11139.8
 hbm_tile,excepted_endpoints,2796
 hbm_tile,exceptions,8
-hbm_tile,hold_slack_ns,0.005375
+hbm_tile,hold_slack_ns,0.002919
 hbm_tile,max_delays_ns,0.941176
 hbm_tile,period_ns,0.941176
-hbm_tile,power_mw,20.7461
-hbm_tile,setup_slack_ns,0.127018
-hbm_tile,synth_cells,24577
-hbm_tile,timed_endpoints,51090
-hbm_tile,wire_length_um,232600
-hbm_tile_eco,bench_cycles_per_100_bursts,200
-hbm_tile_eco,bench_read_latency_cycles,6
-hbm_tile_eco,cell_area_um2,6872.91
-hbm_tile_eco,core_area_um2,10673
-hbm_tile_eco,die_area_um2,11139.8
-hbm_tile_eco,excepted_endpoints,2796
-hbm_tile_eco,exceptions,8
-hbm_tile_eco,hold_slack_ns,0.005449
-hbm_tile_eco,max_delays_ns,0.941176
-hbm_tile_eco,period_ns,0.941176
-hbm_tile_eco,power_mw,20.693
-hbm_tile_eco,setup_slack_ns,0.126878
-hbm_tile_eco,synth_cells,24663
-hbm_tile_eco,timed_endpoints,50786
-hbm_tile_eco,wire_length_um,235310
+hbm_tile,power_mw,20.1238
+hbm_tile,setup_slack_ns,0.074943
+hbm_tile,synth_cells,24663
+hbm_tile,timed_endpoints,50786
+hbm_tile,wire_length_um,230614
