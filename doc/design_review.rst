@@ -304,7 +304,7 @@ the grid and drop, and found no failing case in the last five.
        tiles, which flat timing shows at 7.5 to 22.1 ps of hold with a
        plain buffer. Those cells count as port buffers, not as hold cells.
      - medium
-     - Not changed for Release 1.2. On the release layout 14 of the
+     - Not changed for Release 1.2. On the release layout 3 of the
        strip's port buffers are hold cells, and sign-off's electrical check
        takes them as port buffers. The run record counts the strip's hold
        cells by cell type as well as by name. Keeping the port buffers as

@@ -12,31 +12,32 @@ Hand-off
 --------
 
 ``make handoff`` collects the views of both levels (``hbm_tile`` and
-``hbm_strip``) in ``build/handoff/``, from the final layouts and from the
-sign-off run of each level in ``build/signoff/``. Those runs must exist and
-have passed. The views are those of Release 1.1 (the ECO's tile and the
-released strip), from ``build/signoff/hbm_tile_eco`` and
-``build/signoff/hbm_strip_eco``, and ``make handoff RELEASE=1.0`` collects
-those of Release 1.0. ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_STRIP_SIGNOFF``
-name other runs. The views of Release 1.1 were collected in the clean
-checkout of 5dae671, from the tile's ``--release`` run, written to
-``build/signoff/hbm_tile_eco``, and the strip's, in
-``build/release/hbm_strip_eco`` (run record "Release 1.1: the ECO that
-holds a closed channel's write lanes low"). Those of Release 1.0 were
-collected from the record runs of its build (run record "Release 1.0 from
-one clean checkout, in order"). ``LEVEL`` stands for either level.
+``hbm_strip``) of this build in ``build/handoff/``, from the routed tile and
+strip and from the record run of each level that ``make signoff`` writes to
+``build/signoff/hbm_tile`` and ``build/signoff/hbm_strip``. Those runs must
+exist and have passed. ``HANDOFF_TILE_SIGNOFF`` and
+``HANDOFF_STRIP_SIGNOFF`` name other runs, such as the ``--release`` runs
+of ``make release`` in ``build/release/``. ``LEVEL`` stands for either
+level.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits, e4c845a and
+8857b5d. At 8857b5d, ``make signoff``, ``make handoff`` and
+``make release`` rebuild, collect and judge the views of Release 1.1. The
+figures of both releases stay in their run records ("Release 1.0 from one
+clean checkout, in order" and "Release 1.1: the ECO that holds a closed
+channel's write lanes low").
 
 =========================  ==========================================  ==========================================
 view                       target that builds it                       path under ``build/handoff/``
 =========================  ==========================================  ==========================================
-GDS                        ``eco-tile-gds``, ``eco-strip-gds``         ``LEVEL/LEVEL.gds``
-LEF abstract               ``eco-tile-views``,                         ``LEVEL/LEVEL.lef``
+GDS                        ``tile-gds``, ``strip-gds``                 ``LEVEL/LEVEL.gds``
+LEF abstract               ``tile-routed-views``,                      ``LEVEL/LEVEL.lef``
                            ``strip-routed-views``
-Liberty, per corner        ``eco-tile-views``,                         ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``,
+Liberty, per corner        ``tile-routed-views``,                      ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``,
                            ``strip-routed-views``                      ``_fast.lib``
-final netlist              ``eco-tile``, ``strip-final``               ``LEVEL/LEVEL.v``
-SPEF, per corner           ``signoff`` (the level's run)               ``LEVEL/LEVEL_slow.spef``, ``_typical.spef``,
-                                                                       ``_fast.spef``
+final netlist              ``tile-final``, ``strip-final``             ``LEVEL/LEVEL.v``
+SPEF, per corner           ``signoff-tile``, ``signoff-strip``         ``LEVEL/LEVEL_slow.spef``, ``_typical.spef``,
+                           (the level's run)                           ``_fast.spef``
 SDC, per mode              ``handoff``                                 ``LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
 workload activity (SAIF)   ``handoff``                                 ``hbm_strip/hbm_strip_workload.saif``
 drop per tile instance     ``handoff``                                 ``hbm_strip/hbm_strip_ir.txt``
@@ -101,7 +102,11 @@ Placement and bumps
 
 The strip is 740.826 x 156.330 um with the tile as built, and routes
 signals on M1 to M7. Its M8 and M9 carry its power straps, with M9 under
-the bumps, so chip-level wires must not cross it.
+the bumps, so chip-level wires must not cross it. Release 1.2 has the
+outline, pins, pin order, tile placement, channels and power grid of
+Release 1.1, so a die floorplan made for Release 1.1 takes it unchanged.
+``tests/compare_layouts.py`` compares these between two layouts
+(Verification, section Checks outside the testbench).
 
 The IR figures assume that each copy sits under a checkerboard of 16 um
 VDD and VSS bumps at a 50 um pitch, 15 columns by 3 rows, centred on the
@@ -141,24 +146,26 @@ lower-left corner of its outline on the die.
      - limit
      - run
    * - strip, at the workload's power
-     - 1.71% (12.0 mV)
-     - 1.54% (10.7 mV)
+     - 1.65%
+     - 1.48%
      - 1.9%
-     - strip release run, IR check
+     - strip record run, IR check
    * - tile, at the workload's power
-     - 0.21% (1.47 mV)
-     - 0.23% (1.64 mV)
+     - 0.21%
+     - 0.22%
      - 0.5%
-     - tile run of the release build, IR check
+     - tile record run, IR check
    * - worst tile instance, 1.25 x the workload's power
-     - 1.99% (``u_tile6``)
-     - 2.14% (``u_tile7``)
+     - 1.99% (``u_tile1``)
+     - 1.96% (``u_tile7``)
      - 3%
-     - ``tests/ir_per_tile.py`` in ``make handoff``, release build
+     - ``tests/ir_per_tile.py`` in ``make handoff``
 
-The drops are taken from a supply of 0.70 V. The tile pitch of 91.368 um
-does not match the bump pitch, so each tile instance sits at a different
-offset against the bumps, and the worst instance governs.
+The drops are taken from a supply of 0.70 V. Those of Release 1.1 are
+given in the run record "Release 1.1: the ECO that holds a closed
+channel's write lanes low", section Before and after. The tile pitch of
+91.368 um does not match the bump pitch, so each tile instance sits at a
+different offset against the bumps, and the worst instance governs.
 
 ``tests/ir_per_tile.py`` solves the strip's grid once per rail with the
 tile's grid and cells in place of every tile instance. The wires, vias and
@@ -169,13 +176,9 @@ of an instance is the drop at its worst cell, scaled by 1.25. The tile
 reaches the strip only through those pins, so the drop at a cell is at
 most the tile's worst drop with its pins held at the supply plus the worst
 drop at its pins. The check fails where the flat figure breaks that bound,
-and it reports both. On the release build the flat figure lay 0.10 to
-0.60 mV under the bound at every instance and rail, and the worst
-instance, ``u_tile7`` on VSS, drew 12.00 mV at the workload's power
-against a bound of 12.33 mV. The top's drop at the instance's one point,
-which the strip's own IR check reports, is no bound. At most instances it
-lies under the drop at the tile's pins, at ``u_tile4`` on VDD by 1.7 mV
-(8.04 against 9.76 mV).
+and it reports both. The top's drop at the instance's one point, which the
+strip's own IR check reports, is no bound, because it can lie under the
+drop at the tile's pins.
 
 A copy at any other offset, including a shift of 50 um in one direction,
 which swaps VDD and VSS, needs a new IR run. The power sources of the
@@ -220,13 +223,15 @@ Power
 
 Peak load is the testbench's ``workload`` test, with every channel
 bursting back to back (Specification, section Grid sizing). Its power
-comes from the release runs (run record "Release 1.0: both levels signed
-off after closure"), averaged over 4,849 ns of the test at the
-signed-off period. Sign-off takes power at the typical corner, and its IR
-analysis uses the same supply of 0.70 V. The current is therefore the
-power divided by 0.70 V. VDD carries this current into a copy and VSS carries
-it back. The strip's figure counts every tile instance at the power of
-the tile's run.
+comes from the record runs of ``make signoff``, at the signed-off period.
+Sign-off takes power at the typical corner, and its IR analysis uses the
+same supply of 0.70 V. The current is therefore the power divided by
+0.70 V. VDD carries this current into a copy and VSS carries it back. The
+strip's figure counts every tile instance at the power of the tile's run.
+The power of Release 1.1 is given in the run record "Release 1.1: the ECO
+that holds a closed channel's write lanes low", section Before and after,
+and the figures expected of Release 1.2 in the Specification, section
+Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -237,30 +242,30 @@ the tile's run.
      - power at 1.25 x peak load (mW)
      - current per rail (mA)
    * - one copy of the strip
-     - 176.80
-     - 252.6
-     - 221.00
-     - 315.7
+     - 170.04
+     - 242.9
+     - 212.55
+     - 303.6
    * - its eight tiles
-     - 165.97
-     - 237.1
-     - 207.46
-     - 296.4
+     - 159.91
+     - 228.4
+     - 199.89
+     - 285.6
    * - its own cells
-     - 10.83
-     - 15.5
-     - 13.54
-     - 19.3
+     - 10.13
+     - 14.5
+     - 12.66
+     - 18.1
    * - one tile
-     - 20.75
-     - 29.6
-     - 25.93
-     - 37.0
+     - 19.99
+     - 28.6
+     - 24.99
+     - 35.7
    * - both copies
-     - 353.60
-     - 505.1
-     - 442.00
-     - 631.4
+     - 340.08
+     - 485.8
+     - 425.10
+     - 607.3
 
 The drop limit of 3% per rail applies at 1.25 times peak load
 (Specification, section Power).
@@ -289,36 +294,37 @@ Clocking).
      - inside the tile (ps)
    * - ``clk_core``
      - SS
-     - 420.1
-     - 41.9
-     - 234.5 to 252.5
-     - 165.8 to 167.6
+     - 448.2
+     - 30.2
+     - 254.9 to 277.9
+     - 169.9 to 172.4
    * - ``clk_phy``
      - SS
-     - 445.7
-     - 45.9
-     - 251.2 to 263.7
-     - 180.5 to 182.1
+     - 448.7
+     - 37.7
+     - 265.4 to 270.6
+     - 178.0 to 178.4
    * - ``clk_core``
      - FF
-     - 287.8
-     - 19.8
-     - 161.5 to 177.7
-     - 110.0 to 110.7
+     - 308.0
+     - 24.7
+     - 174.9 to 196.9
+     - 111.0 to 112.3
    * - ``clk_phy``
      - FF
-     - 307.3
-     - 19.8
-     - 176.2 to 183.0
-     - 124.0 to 124.5
+     - 314.0
+     - 11.6
+     - 186.6 to 192.1
+     - 121.9 to 122.1
 
-The figures are ``make strip-clock-report`` on the release build (run
-record "Release 1.0: both levels signed off after closure"), with the
-derates of the constraints and the router's extraction. Skew is between
-the late arrivals at all registers of the clock across the hierarchy,
-the strip's own and every tile's. On the build of 29a8002, before the
-closure, the insertion at SS was 411.6 ps for ``clk_core`` and 443.8 ps
-for ``clk_phy``, with 35.5 and 36.5 ps of skew.
+The figures are ``make strip-clock-report`` on the build of
+``make signoff``, with the derates of the constraints and the router's
+extraction. Skew is between the late arrivals at all registers of the
+clock across the hierarchy, the strip's own and every tile's. In Release
+1.1 the insertion at SS was 420.1 ps for ``clk_core`` and 445.7 ps for
+``clk_phy``, with 41.9 and 45.9 ps of skew (run record "Release 1.1: the
+ECO that holds a closed channel's write lanes low", section In order from
+one clean checkout).
 
 The strip's port budgets count from the clock's mean arrival at the
 strip's registers, and the timing views carry the strip's insertion. The
@@ -395,7 +401,16 @@ the resets has a most delay of 3,000 ps (30% of the period) and a least
 delay of 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every
 input and 3 fF on every output. Inside the strip, 60 ps of each ``phy_``
 and ``tsv_`` path belong to its port buffer and the wire to the tile pin
-(Specification, section Tile port delays).
+(Specification, section Tile port delays). Every strip port keeps its port
+buffer in Release 1.2.
+
+The tile is laid out against least delays of its own. They are -15 ps on
+its ``phy_`` and ``tsv_`` inputs and outputs and on ``scan_in``, and 0 ps
+on its ``cfg_`` ports and ``scan_out`` (Specification, section Least
+delays). The negative figure covers the derates on the strip's clock
+trunk, which clocks the tile's registers without a common path to the
+strip's reference. The hold delay of these boundary paths thus lies
+inside the tile, and the strip's pins keep their least delay of 0 ps.
 
 ``scan_en`` is constant in both modes, so neither times its setup. The
 die must change it only around a shift, while the clocks run at the
@@ -526,10 +541,12 @@ flop each.
      - 2,279
      - 22.79
 
-The lengths are those of the chain lists that stitching wrote in the
-release build, the strip's for chains 4 and 5 and the tile's for the tile
-chains (Verification, section Scan shift). All chains shift at once, so a load
-takes as long as the longest chain, 27,529 cycles of 10 ns or 275.29 us.
+The lengths are those of the chain lists that stitching writes, the
+strip's for chains 4 and 5 and the tile's for the tile chains
+(Verification, section Scan shift). Stitching takes every flop, and the
+Release 1.1 change added none, so the lengths have not changed since
+Release 1.0. All chains shift at once, so a load takes as long as the
+longest chain, 27,529 cycles of 10 ns or 275.29 us.
 
 Known limitations
 -----------------
@@ -560,7 +577,7 @@ Known limitations
        lane. Software clears ``MODE.ENABLE`` before it writes a map and
        writes the maps before it sets ``MODE.ENABLE``, as the reset
        sequence requires. Release 1.0 could also toggle a failed TSV on a
-       closed channel and in shift, which Release 1.1 does not.
+       closed channel and in shift, which Release 1.1 and later do not.
      - Interface, section Failed TSV lanes
    * - Counter saturation at ``0xFFFF`` is not simulated.
      - It needs 65,535 events.
@@ -577,14 +594,18 @@ Known limitations
        0.79 mW more clock power. Insertion and skew are within their
        budgets.
      - Specification, section Clocking
-   * - The strip's DRC deck ran on 240 of the die's 1,200 windows.
+   * - The strip's DRC deck runs on 240 of the die's 1,200 windows.
      - Sign-off draws that many.
      - README, section Open points
-   * - ``make strip-scan-shift`` and ``make eco-strip-scan-shift`` load
-       every flop and shift 256 cycles.
-     - A full serial shift of the strip takes 93 to 99 minutes. It is run
-       by hand, and passed on the builds of 1.0 and on that of 1.1.
+   * - ``make strip-scan-shift`` loads every flop and shifts 256 cycles.
+     - A full serial shift of the strip took 93 to 99 minutes on the
+       builds of Releases 1.0 and 1.1, where it passed. It is run by hand.
      - Verification, section Scan shift
+   * - The strip has more than 20,000 placed cells.
+     - Sign-off's electrical check needs a buffer at every strip port, and
+       the port buffers with the strip's own logic exceed that count
+       before any clock or repair cell is added.
+     - Specification, section Release 1.2
 
 Figures against their targets are listed in the README, section Targets
 and results.

@@ -1027,11 +1027,19 @@ outline                        The tile's core is fixed at the outline of the
                                strip, whose floorplan follows from the tile's
                                size, comes out as before.
 hold buffers as ``BUFx2``      The kit's hold cells (``HB1xp67`` to ``HB4xp67``)
-                               are freed for hold repair alone and barred again
-                               after it. The port buffers and the nets between
+                               are freed for hold repair and barred again
+                               after it. The repair on extracted wires runs
+                               with them free as a whole, so its recovery of
+                               spare slack also sizes buffers into them (see
+                               below). The port buffers and the nets between
                                them and their ports are kept as they are, so
                                that no repair turns a port buffer into a hold
                                cell.
+spare setup slack              The repair on extracted wires gives setup
+                               slack above 1% of the period back for area
+                               and power, which takes back the SLVT and
+                               larger cells that the repairs before routing
+                               left on paths with slack to spare.
 scan links                     No change. Without padding, the tile's scan
                                links take 6 hold cells, all at the four
                                chain heads, and the chains keep their
@@ -1065,6 +1073,22 @@ strip placed cells                26,654          26,250 +- 300     at most 20,0
 strip cell area (um2)             3,052.6         3,030 +- 20       at most 3,050
 strip power (mW)                  175.69          167.0 +- 3.4      at most 170.4
 ================================  ==============  ================  ===================
+
+The first whole run of the tile, on a layout without the last fix above,
+drew 20.12 mW and missed its goal. The hold cells had saved what the plan
+gave them (1.29 to 0.28 mW), but the port buffers, now kept at the
+``BUFx3`` SLVT cell that they are inserted with, drew 0.87 mW instead of
+0.59, and setup repair had left 14.3% of the cells SLVT and more registers
+sized up, which raised the registers from 11.45 to 11.65 mW and the clock
+tree from 3.55 to 3.71 mW. ``BUFx2`` RVT port buffers gave 20.28 mW,
+because the repairs then sized up more registers. Giving the spare setup
+slack back on the extracted wires brought the SLVT share to 7.5%, the cell
+area to 6,444 um2 and the power to 19.99 mW, with setup at +74.6 ps. That
+recovery runs inside the repair on extracted wires, in which the kit's hold
+cells are free, and it sized 437 repair buffers and one slew buffer into
+hold cells, so the hold cells are not kept to hold repair alone in the
+released tile. A repair that recovers slack with the hold cells barred,
+and then repairs hold with them free, was not tried.
 
 The bar of 20,000 placed cells at the strip cannot be met with a buffer at
 each port. The strip's own logic is 12,852 cells after synthesis, and with

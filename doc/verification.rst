@@ -205,8 +205,8 @@ Runs
        group of every channel at boot, then the same shifted onto other
        groups in channels 0 to 3 and random two-failure maps with many
        adjacent pairs in channels 4 to 7, each loaded while those channels
-       are closed and the others carry traffic, then 23 map sets loaded into
-       channel 0 alone (see below)
+       are closed and the others carry traffic, then the 23 map sets of the
+       sweep (see below)
    * - ``+test=parity +seed=6``
      - bad parity at random and back to back, both words of a cycle for one
        pseudo-channel and one each. Channels 6 and 7 run with the check
@@ -235,21 +235,24 @@ Runs
        keeps sending, given new maps and opened again
 
 The map sweep of ``repair`` puts a pair of odd positions two apart in
-every group of every channel, unsorted in one set and sorted in the next, and
+every group of the map, unsorted in one set and sorted in the next, and
 moves the pair up by two lanes from set to set, so that over 19 sets every
 group holds every odd position from 1 to 37. A lane compare whose
 constant is wrong in its lowest bit differs from the right one only at an
 odd position. The last four sets hold positions past the last lane (40 and
 48, and 38 and 56, each pair in both orders), which a stuck bit would bring
-below it. Each set is loaded into the even channels while the odd ones
-carry traffic, and then the other way round, which takes the test from 16
-to 68 us of simulated time. A sweep of channel 0 alone missed mutants in
-the other tile instances: in the strip's whole sign-off of bd8ad5e, mutant
-27 survived. It compares lane 13 of read group 3 of ``u_tile6``,
-pseudo-channel 0, with the first position as if its next lane were 15
-instead of 14, and with the sweep on every channel the ``repair`` run fails on
-it with 200 mismatches, in a copy of the RTL with that change made by
-hand. The watchdog stops a run after 120,000 ``clk_core`` periods.
+below it. Each set is loaded into two channels four apart while the others
+carry traffic, and then into the two channels two places on. Every tile
+has the same steering, so the pairs move along the strip from set to set
+instead of every channel taking every set (section Release 1.1). A sweep
+of channel 0 alone missed mutants in the other tile instances: in the
+strip's whole sign-off of bd8ad5e, mutant 27 survived. It compares lane 13
+of read group 3 of ``u_tile6``, pseudo-channel 0, with the first position
+as if its next lane were 15 instead of 14. The sweep of Release 1.0, which
+loaded every set into every channel, failed on it with 200 mismatches, in
+a copy of the RTL with that change made by hand (run record "Release 1.0:
+both levels signed off after closure"). The watchdog stops a run after
+120,000 ``clk_core`` periods.
 
 ``FIGURE read_latency_cycles`` is the largest read latency of a run, from
 the ``clk_core`` edge that captures half A on the TSV side to the
@@ -326,21 +329,22 @@ A shorter stretch in ``clk_phy`` starts the write FIFO early and raises
 ``phy_ready`` before edge 20. A shorter stretch in ``clk_core`` leaves
 ``phy_ready`` at edge 20, because the write FIFO waits for the PHY side,
 but it lets a TSV read captured in the first 12 ``clk_core`` edges reach the
-PHY, which the scoreboard rejects. In the tile's mutant check
-(``signoff run signoff/hbm_tile.toml --only lock,design,bench,mutants``)
-the three stretch mutants 8, 94 and 104 are caught, 94 by ``reset_core``
-and the other two by the ``rst_phy_n`` releases of ``phase``. In all, 30
-of 30 mutants and 20 of 20 control mutants are caught, and all runs pass
-without a mutant.
+PHY, which the scoreboard rejects. In the tile's mutant check of Release
+1.0, the three stretch mutants were caught, one by ``reset_core`` and the
+other two by the ``rst_phy_n`` releases of ``phase`` (run record "Release
+1.0: both levels signed off after closure"). The tile's record run of
+Release 1.1 caught 30 of 30 mutants and 20 of 20 control mutants (run
+record "Release 1.1: the ECO that holds a closed channel's write lanes
+low", section Record runs). The test command runs each level's mutants on
+the configurations of Release 1.2 (section Test command).
 
 Release 1.1
 -----------
 
-The testbench of Release 1.1 is the frozen one with
-``eco/closed_lanes_tb.patch``, which the build applies to a copy together
-with the RTL patch (``make eco-sources``). It keeps the eleven runs and
-their names, and adds these checks, written from the Interface, section
-Failed TSV lanes.
+Release 1.1 added the checks below to the testbench, written from the
+Interface, section Failed TSV lanes, and kept the eleven runs and their
+names. From Release 1.2 the RTL and the testbench in ``rtl/`` and ``tb/``
+hold the change of Release 1.1, and every run makes these checks.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +383,7 @@ Failed TSV lanes.
    * - ``repair``
      - the map sweep takes two channels at a time while the others carry
        traffic, and the pair moves along the strip from round to round,
-       so that every channel is swept and the runs stay within 40 s
+       so that every channel is swept in a shorter run
 
 The ``enable`` run prints the edges that it saw. With the ``MODE`` write
 that clears ``ENABLE`` taken at edge 1698, channel 2's register changes on
@@ -390,7 +394,7 @@ lanes are first high after edge 2402. After ``rst_cfg_n`` falls before
 edge 2216, channel 0's ``MODE`` clears on edge 2220 and channel 7's on 2227,
 and their lanes are last high one edge later.
 
-Each new check was seen to fail on a wrong design. On the frozen RTL of
+Each new check was seen to fail on a wrong design. On the RTL of
 Release 1.0, all eleven runs fail at boot with ``ch0 pc0 write lanes ...
 after clk_core edge 51, with the channel closed``. A copy whose port gate
 took ``(enable || tsv_wr_valid) && !scan_en``, which opens one edge early,
@@ -410,9 +414,8 @@ Software order
 
 Two cases that the Interface describes but does not forbid run in
 ``tests/software_order.sh``, which applies
-``tests/software_order/hbm_strip_tb.patch`` to a further copy of the
-Release 1.1 sources and runs two tests of the strip's bench, about 8 s
-each. The test command runs it.
+``tests/software_order/hbm_strip_tb.patch`` to a copy of ``rtl/`` and
+``tb/`` and runs two tests of the strip's bench. The test command runs it.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +439,8 @@ each. The test command runs it.
        marked lanes included. After the channel is closed, mapped and
        opened again, the marked lanes must stay low to the end
 
-In the run of seed 12, ``MAPk`` changed ``4 + 2C`` edges after the slave
+In the run of seed 12 on the sources of Release 1.1, which ``rtl/`` and
+``tb/`` hold unchanged, ``MAPk`` changed ``4 + 2C`` edges after the slave
 took the write, as ``MODE`` does, and a newly marked lane was high in one
 of the two cycles before the third edge in each trial. In the trial with
 ``phy_ready`` low, seed 4 held the lane high in all three cycles from the
@@ -455,16 +459,17 @@ three-cycle window is required, since the Interface allows none.
 Lane timing with delays
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-lane-timing`` simulates the routed tile of Release 1.1 with the
-delays of its extracted layout, so that a pulse on a write lane at a close,
-an open or a ``scan_en`` edge would show. The router writes one SDF a
-corner from the ECO netlist and parasitics, and the run of
-``tests/lane_timing/lane_timing_tb.sv`` takes the slow corner at its late
-values and the fast corner at its early values. The kit's RVT cell models
-stand in for the LVT and SLVT cells of the same name, with the SDF giving
-each cell its own delays. A run fails unless every cell, path and timing
-check of the SDF is applied. Only the 693 wires from the port buffers to
-the output ports, below 1 ps each, end outside the tile and stay out.
+``make lane-timing-check`` (``tests/lane_timing.sh``) simulates the
+routed tile with the delays of its extracted layout, so that a pulse on a
+write lane at a close, an open or a ``scan_en`` edge would show. The router
+writes one SDF a corner from the tile's final netlist and parasitics, and
+the run of ``tests/lane_timing/lane_timing_tb.sv`` takes the slow corner at
+its late values and the fast corner at its early values. The kit's RVT cell
+models stand in for the LVT and SLVT cells of the same name, with the SDF
+giving each cell its own delays. A run fails unless every cell, path and
+timing check of the SDF is applied. Only the wires from the port buffers to
+the output ports end outside the tile and stay out. On Release 1.1 these
+were 693 wires of below 1 ps each.
 
 Both clocks run at 941 ps, ideal at the tile's pins, with ``clk_phy``
 0.30, 0.05 or 0.62 ns after ``clk_core`` (seeds 1 to 3). The PHY drives
@@ -478,22 +483,31 @@ at all times. A lane that is high when its window opens may fall once
 within that cycle. Any other transition, an unknown value or a high lane at
 a clock edge is a fault.
 
+On the routed tile of Release 1.1 the check printed these lines, and it
+took 127 s in the build of ``make signoff`` at 8857b5d (run record
+"Release 1.1: the ECO that holds a closed channel's write lanes low",
+section In order from one clean checkout):
+
 .. code-block:: text
 
    sdf: 38491 of 38491 cells (38490 instances with pins), 635307 of 635307 paths, 109314 of 110007 wires (693 to output ports), 521892 of 521892 checks
    lanes: 96 closes, 64 shifts, 88 resets, 21648 lane falls into a window, 288234 toggles while open
    LANE TIMING PASS: slow fast, 3 runs each, 31998 clk_core cycles, 18984 with every lane held, 30900 with the marked lanes held
 
-The whole check took 384 s on two threads, on the working build of
-Release 1.1, whose ECO netlist, parasitics, DEF and GDS equal those of the
-clean checkout byte for byte. ``LANE_FAULT=shift_gate`` feeds one lane's
-port buffer past its ``!scan_en`` gate and fails with faults in shift, and
-``LANE_FAULT=hold_gate`` feeds two lane registers past the gate that takes
-the enable and fails with faults while closed.
+``LANE_FAULT=shift_gate`` ties the ``scan_en`` pin of the gate in front of
+``tsv_pc0_wr_lane[70]`` to the level that it has in function, so that the
+lane follows its register in shift. ``LANE_FAULT=hold_gate`` ties the
+enable pin of the gate in front of the data pins of two lane registers
+(those of ``tsv_pc0_wr_lane[70]`` and ``tsv_pc1_wr_lane[100]``) to its
+level with the channel open. ``tests/lane_timing/lane_fault.py`` finds each
+gate by tracing back from the lane port through buffers and inverters, and
+stops if the gate does not take ``scan_en`` or the enable register as
+expected. The faulty copy must differ from the netlist in exactly the tied
+pins. A fault run takes the slow corner and seed 1 only, and it must fail.
 
 Timing checks of the cells are reported, not judged, except on the lane
-registers, the enable register and the map registers, where none may fail
-and none did. The others failed only in shift, within three cycles of a
+registers, the enable register and the map registers, where none may fail.
+On Release 1.1 the others failed only in shift, within three cycles of a
 ``scan_en`` edge, in reset or within 15 cycles of a reset release, or at the
 first stage of a synchronizer, as runs with ``+events`` sorted them (slow
 corner, seeds 1 and 3, fast corner, seed 2). ``scan_en`` is switched at the
@@ -507,9 +521,10 @@ delay, as the cell would.
 Checks outside the testbench
 ----------------------------
 
-Three scripts check what the testbench cannot reach. Each prints one line
-per item and a verdict, and exits 1 on a failure, a failed build or a
-missing input. Their work goes into ``build/verify/``.
+These scripts check what the testbench cannot reach. Each prints one line
+per item and a verdict, and exits with a non-zero code on a failure, a
+failed build or a missing input. Those that build or simulate work in
+``build/verify/``.
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +541,85 @@ missing input. Their work goes into ``build/verify/``.
    * - ``tests/scan_shift.py NETLIST TOP CHAINS``
      - a shift through every scan chain of a stitched netlist, and with
        ``--macro`` through every instance of a macro
+   * - ``tests/lane_timing.sh``
+     - the write lanes of the routed tile in a simulation with the delays
+       of its layout, through ``make lane-timing-check`` (section Lane
+       timing with delays)
+   * - ``tests/layout_counts.py NETLIST``
+     - the cells of a final netlist by kind (hold buffers, port buffers,
+       clock cells, others, taps and fill), against ``--hold-max`` for the
+       hold buffers and ``--cells-max`` for the placed cells
+   * - ``tests/compare_layouts.py OLD NEW``
+     - the outline, pins, pin order on each edge and power grid of two
+       layouts' DEFs, and with ``--blocks`` the tile placement and the
+       channels between the tiles
+
+``tests/hold_classes.tcl`` and ``tests/power_groups.tcl`` are analysis
+scripts for OpenSTA. The first sorts each hold buffer of a routed tile by
+the end that it serves (scan link, PHY and TSV input, synchronizer stage,
+other) and gives each end's hold slack without its buffers, at the fast
+corner in both modes. The second splits a level's workload power from its
+sign-off run into hold buffers, port buffers, clock tree, registers and
+other logic, and fails unless the groups add up to sign-off's figure
+within 1%. The Specification, section Release 1.2, gives their figures
+for Release 1.1.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff`` runs the record runs of both levels and then
+``make own-checks`` on the same build, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - check
+     - holds
+   * - ``make tile-clock-report``, ``make strip-clock-report``,
+       ``make strip-clock-structure``
+     - insertion and skew in the tile and across the hierarchy
+       (Integration, section Clocks)
+   * - ``tests/fifo_jitter.sh``, ``tests/four_state.sh``,
+       ``tests/depth_sweep.sh``
+     - the FIFO testbench, the four-state check and the FIFO depth sweep
+   * - ``make tile-scan-shift``, ``make strip-scan-shift``
+     - every scan chain, with every TSV write lane low in each shift
+       cycle (section Scan shift)
+   * - ``make lane-timing-check``
+     - no pulse on a write lane with the routed delays
+   * - ``tests/vt_share.py``, both final netlists
+     - the SLVT share (Specification, section Threshold voltage)
+   * - ``tests/layout_counts.py``, the tile's final netlist
+     - at most 3,843 hold buffers
+   * - ``tests/ir_per_tile.py``
+     - the drop at each tile instance (Integration, section Placement and
+       bumps)
+   * - ``make flat-timing``
+     - setup and hold at SS and FF with every tile instance's netlist and
+       parasitics under the strip's
+   * - ``tests/layout_counts.py``, the strip's final netlist
+     - at most 20,000 placed cells
+
+The strip's bar of 20,000 placed cells cannot be met with a buffer at
+every port (Specification, section Release 1.2), and the layout of
+Release 1.2 misses it. Its check stands last, so ``make signoff`` ends
+with an error only after every other own check has run.
+``tests/compare_layouts.py`` is not among the own checks. It compares the
+layout of this build with another layout's DEF, such as one of Release
+1.1, whose outline, pins, pin order, tile placement, channels and power
+grid Release 1.2 keeps.
+
+Test command
+~~~~~~~~~~~~
+
+The test command (``make check``, ``tests/run_checks.py``) shares the
+machine's 15 cores among its checks. It runs each level's mutants apart
+from its bench and coverage, on the configurations of Release 1.2, then
+the tile's placement, the strip's synthesis, the tile's views, the tile's
+equivalence check, the early sign-off runs of both levels, the FIFO
+jitter, four-state and software-order checks, and the tile's floorplan
+check. It ends with the number of checks passed and failed.
 
 FIFO testbench
 ~~~~~~~~~~~~~~
@@ -596,6 +690,10 @@ For the tile::
     python3 tests/scan_shift.py build/hbm_tile/place/hbm_tile.v hbm_tile \
         build/hbm_tile/place/scan_chains.txt --work build/verify/scan_tile_place
 
+``make tile-scan-shift`` runs it on the tile's final netlist
+(``build/hbm_tile/final/hbm_tile.v``) with ``--low-in-shift`` on every
+write lane, and works in ``build/verify/scan_tile``.
+
 The strip's list holds only the strip's chains 4 and 5. Chains 0 to 3 run from
 the strip's ``scan_in`` through the chain of the same index in ``u_tile0``
 to ``u_tile7``, then through one plain return flop each
@@ -611,10 +709,10 @@ count in the chain, so chains 0 and 1 are 8 x 3,441 + 1 = 27,529 flops
 long, and chains 2 and 3 are 8 x 2,760 + 1 = 22,081.
 
 A serial shift through 27,529 flops takes 27,785 cycles, and the serial
-run of the strip takes 93 to 95 minutes with four simulations at once
-(table below). The strip's target therefore uses ``--load``, in which every
-listed flop takes a random bit at the first rising edge through its forced
-scan input (``D`` for a return flop). The forces are released before the
+runs of the strip in the table below took 93 to 99 minutes with four
+simulations at once. The strip's target therefore uses ``--load``, in which
+every listed flop takes a random bit at the first rising edge through its
+forced scan input (``D`` for a return flop). The forces are released before the
 next edge, and the chains then shift a random pattern for 256 cycles. Each
 ``scan_out`` must
 show the loaded bits of its last 256 flops in order, and every flop must
@@ -628,8 +726,9 @@ with::
     make strip-scan-shift
 
 which runs the script on ``build/hbm_strip/final/hbm_strip.v`` with
-``--macro hbm_tile=build/hbm_tile/final/hbm_tile.v,build/hbm_tile/place/scan_chains.txt``
-and works in ``build/verify/scan_strip``.
+``--macro hbm_tile=build/hbm_tile/final/hbm_tile.v,build/hbm_tile/place/scan_chains.txt``,
+``--load``, ``--jobs 4`` and ``--low-in-shift`` on every write lane, and
+works in ``build/verify/scan_strip``.
 
 .. list-table::
    :header-rows: 1
@@ -674,14 +773,14 @@ and works in ``build/verify/scan_strip``.
      - per group, as above
      - 106 s
      - pass
-   * - tile, serial, final netlist of the release build
+   * - tile, serial, final netlist of the release build of Release 1.0
      - 3,441 (chains 0 and 1), 2,760 (2 and 3)
      - 3,697
      - 19,795 of 39,584
      - 463 s
      - pass
    * - ``make strip-scan-shift SCAN_JOBS=2``, final netlists of the
-       release build
+       release build of Release 1.0
      - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
      - 1 load, 256 shifts
      - strip 1,307 and 3,030 of 28,740, tile 9,708 and 10,354 of 39,584,
@@ -689,6 +788,7 @@ and works in ``build/verify/scan_strip``.
      - 284 s
      - pass
    * - strip, serial, ``--jobs 4``, final netlists of the release build
+       of Release 1.0
      - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
      - 27,785
      - strip 101 to 2,997 of 28,740, tile 4,974 to 5,357 of 39,584, per
@@ -696,15 +796,15 @@ and works in ``build/verify/scan_strip``.
      - 5,685 s
      - pass
 
-   * - ``make eco-tile-scan-shift``, serial, final netlist of the Release
-       1.1 ECO, with ``--low-in-shift`` on every write lane
+   * - ``make eco-tile-scan-shift`` of Release 1.1, serial, final netlist
+       of the ECO, with ``--low-in-shift`` on every write lane
      - 3,441 (chains 0 and 1), 2,760 (2 and 3)
      - 3,697
      - 20,731 of 40,239
      - 386 s
      - pass, 304 lanes low in every cycle
-   * - ``make eco-strip-scan-shift``, the strip's final netlist with the
-       ECO tile in every instance, with ``--low-in-shift``
+   * - ``make eco-strip-scan-shift`` of Release 1.1, the strip's final
+       netlist with the ECO tile in every instance, with ``--low-in-shift``
      - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
      - 1 load, 256 shifts
      - strip 1,276 to 2,997 of 28,740, tile 5,001 to 5,745 of 40,239, per
@@ -719,6 +819,21 @@ and works in ``build/verify/scan_strip``.
        group of chains
      - 5,908 s
      - pass, 2,432 lanes low in every cycle
+   * - ``make tile-scan-shift``, serial, final netlist of Release 1.2, with
+       ``--low-in-shift`` on every write lane
+     - 3,441 (chains 0 and 1), 2,760 (2 and 3)
+     - 3,697
+     - 16,109 of 33,593
+     - 241 s
+     - pass, 304 lanes low through all 3,697 edges
+   * - ``make strip-scan-shift``, final netlists of Release 1.2, with
+       ``--low-in-shift``
+     - 27,529 (chains 0 and 1), 22,081 (2 and 3), 856 (4), 2,279 (5)
+     - 1 load, 256 shifts
+     - strip 1,214 to 2,826 of 28,274, tile 3,764 to 4,692 of 33,593, per group of chains
+     - 89 s
+     - pass, 2,432 lanes low through all 257 edges
+
 ``--low-in-shift PORT ...`` names output ports, as patterns in which only
 ``*`` and ``?`` are wild, that must be low in every cycle while
 ``scan_en`` is high, the load and the extra cycles included. A pattern
@@ -726,8 +841,9 @@ that matches no output port fails the run before it starts. On the
 netlists of Release 1.0 the tile's serial run failed with
 ``tsv_pc0_wr_lane[0] is x in cycle 0``, every one of the 304 lanes being
 unknown or high in some cycle, and the strip's ``--load`` run with all
-2,432 lanes high. A copy of the ECO netlist with ``tsv_pc1_wr_lane[77]``
-left ungated failed on that lane at the tile and on 8 lanes at the strip.
+2,432 lanes high. A copy of the ECO netlist of Release 1.1 with
+``tsv_pc1_wr_lane[77]`` left ungated failed on that lane at the tile and on
+8 lanes at the strip.
 
 Before the cut to the cones the script simulated every cell, and the
 serial run on the same tile netlist took 720 s
@@ -771,4 +887,17 @@ to copies in ``build/verify/``, not to ``rtl/`` or to a build result.
        tile
      - ``scan_out[1]`` is right, and 1,400 of 27,529 flops of chain 1 hold
        the wrong bit
-
+   * - ``tests/faults/move_pin.py``: one pin moved along its edge in a
+       copy of a level's DEF
+     - ``tests/compare_layouts.py`` with the copy as the new layout
+     - a move of one track fails the check at both levels
+   * - ``LANE_FAULT=shift_gate``: the ``scan_en`` pin of the gate in front
+       of one lane port tied to its level in function
+     - ``make lane-timing-check LANE_FAULT=shift_gate``
+     - on the layout of ea0be21, 397 faults at SS seed 1, all on
+       ``tsv_pc0_wr_lane[70]`` in shift (high at the ``clk_core`` edge)
+   * - ``LANE_FAULT=hold_gate``: the enable pin of the gate in front of two
+       lane registers tied to its level with the channel open
+     - ``make lane-timing-check LANE_FAULT=hold_gate``
+     - on the layout of ea0be21, 5,426 faults at SS seed 1, first on
+       ``tsv_pc1_wr_lane[100]`` high while the channel is closed

@@ -301,3 +301,33 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 26,654 cells, no cell added, removed or resized
      - Release 1.1: the ECO that holds a closed channel's write lanes low
+   * - tile, first 1.2 record run (working build)
+     - 9fbdb2e
+     - whole sign-off (26 passed, goals failed: 20.12 mW against 20.0)
+     - +74.9
+     - 0
+     - +2.9
+     - none
+     - 0 (36 of 126 windows)
+     - 31,844 cells, 1,387 hold cells, 6,487.6 um2
+     - Release 1.2: hold and port buffers recovered
+   * - tile 1.2, clean checkout, record run
+     - 026917e
+     - whole sign-off (PASS, 27 checks, goals met)
+     - +74.6
+     - 0
+     - +3.0
+     - none
+     - 0 (36 of 126 windows)
+     - 31,844 cells, 1,387 hold cells, 6,444.1 um2, 19.99 mW
+     - Release 1.2: hold and port buffers recovered
+   * - strip 1.2, clean checkout, record run
+     - 026917e
+     - whole sign-off (PASS, 29 checks, levels and goals included)
+     - +96.1
+     - 0
+     - +2.0
+     - none
+     - 0 (240 of 1,200 windows)
+     - 26,188 cells, 118 hold buffers, 3,026.9 um2, 170.04 mW
+     - Release 1.2: hold and port buffers recovered

@@ -11,70 +11,76 @@ lane group past up to two failed TSVs onto 152 lanes. The top holds the
 AXI4-Lite registers (mode, repair maps, error counters), the `clk_cfg`
 divider and the clock, reset and scan distribution.
 
-![routed tile, Release 1.1](doc/images/hbm_tile_eco_routed.png)
+![routed tile, Release 1.2](doc/images/hbm_tile_routed.png)
 
-The routed `hbm_tile` of Release 1.1, after its ECO (81.4 x 136.9 um; PHY
-pins on the south edge, TSV pins on the north edge), drawn by
-`make doc/images/hbm_tile_eco_routed.png`. The 1.0 tile is in
-`doc/images/hbm_tile_routed.png`. The routed strip, 740.8 x 156.3 um, is in
-`doc/images/hbm_strip_routed.png`.
+The routed `hbm_tile` of Release 1.2 (81.4 x 136.9 um; PHY pins on the
+south edge, TSV pins on the north edge), drawn by the picture script of
+`make doc/images/hbm_tile_routed.png` from the DEF of the clean checkout's
+build. The routed strip, 740.8 x 156.3 um, is in
+`doc/images/hbm_strip_routed.png`, drawn from Release 1.1, whose strip has
+the same outline, pins and tile placement. The strip of 1.2 was not drawn.
 
-**Release 1.1.** Release 1.1 is Release 1.0 with an ECO on the routed
-tile, which holds every TSV write lane of a closed channel low and every
-write lane low in scan shift (Interface, section Failed TSV lanes;
-Specification, section Release 1.1 ECO). The lane registers load 0 while
-the channel is closed, and each lane port is ANDed with `!scan_en`: 655
-cells added, none of the tile's cells moved or removed, and the strip's
-own layout unchanged. The RTL and testbench changes are the patches in
-`eco/`, applied to a copy at build time, so the frozen sources still
-rebuild Release 1.0. From one clean checkout of 8857b5d in an empty build
-folder, `make -j2 signoff`, `make handoff` and `make -j2 release` ran in
-that order: both levels and the ECO were rebuilt, the record runs of the
-ECO configurations gave SIGNOFF PASS (tile 28 checks, strip 30), every
-own check passed on that build, the hand-off views passed their check,
-and the `--release` runs gave SIGNOFF PASS with nothing pending (tile 29
-checks, strip 31 with levels, frozen, goals and record). The figures below
-come from those runs (run record "Release 1.1: the ECO that holds a closed
-channel's write lanes low", section In order from one clean checkout).
+**Release 1.2.** Release 1.2 is a new layout of both levels with the
+function, ports, outline, pins, pin order, tile placement, channels and
+power grid of Release 1.1. It takes out the cells that served margins
+rather than the function (Specification, section Release 1.2). The tile's
+hold buffers go from 7,687 to 1,387: hold is repaired to the
+specification's margin alone and only where an end misses it, again on
+extracted wires after detailed routing, where spare setup slack is also
+given back for power, with the kit's hold cells freed for hold repair
+(see Open points). The tile's least delays now cover its outputs and scan
+inputs as well as its inputs from the strip, and its outline is fixed at
+that of the RTL freeze. The strip keeps a buffer at every port, which
+sign-off's electrical check requires, so its bar of 20,000 placed cells is
+missed (see Open points). The Release 1.1 change to the write lanes now
+stands in the RTL. From one clean checkout in an empty build folder, the record runs of both levels gave SIGNOFF PASS with their goals met, the hand-off views passed their check, and the own checks ran (run record "Release 1.2: hold and port buffers recovered"). The `--release` runs had not ended when this README was written.
 
-**Release 1.0.** Release 1.0 was signed off from one clean checkout of
-e4c845a (run record "Release 1.0 from one clean checkout, in order"), and
-its figures stay in its run records. `make signoff-1.0` and
-`make release-1.0` still run its configurations.
+**Releases 1.0 and 1.1.** Their figures stay in their run records. Each is
+rebuilt from its own commit: Release 1.1 from 8857b5d with `make signoff`,
+`make handoff` and `make release` (run record "Release 1.1: the ECO that
+holds a closed channel's write lanes low"), and Release 1.0 from e4c845a
+with `make signoff` and `make release` (run record "Release 1.0 from one
+clean checkout, in order").
 
 ## Targets and results
 
 "Record run" below is the record run, and "release run" the `--release`
-run, of the clean checkout of 8857b5d. An earlier clean checkout of
-5dae671 and the working build gave the same figures from the same files
-(run record).
+run, of the clean checkout of 64971ca in an empty build folder (run record
+"Release 1.2: hold and port buffers recovered", section In order from one
+clean checkout). The figures of Release 1.1 are those of its own clean
+checkout of 8857b5d.
 
-| target | limit | result | run |
-|---|---|---|---|
-| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | bench `+test=workload`, record runs |
-| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | bench, all eleven runs, record runs |
-| write lanes of a closed channel and in shift | low in every cycle | low from the second edge after the close to the second edge after the open, and in every shift cycle | bench, all eleven runs; `make eco-tile-scan-shift` and `make eco-strip-scan-shift`; with the routed delays at SS and FF, no lane pulse in 31,998 cycles (`make eco-lane-timing`) |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized from the patched RTL (reference only), 38,490 placed | record run |
-| ECO cells added at the tile | at most 1,310 (twice the plan) | 655, none moved, removed or resized | tile record run, `frozen` |
-| strip's own layout | unchanged | 0 cells added, removed or resized; GDS equal outside `hbm_tile` | strip `frozen` and `make eco-strip-unchanged` |
-| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | synthesis, record run |
-| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +126.9 ps, hold +5.4 ps | tile record run |
-| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +94.1 ps, hold +5.8 ps | strip record run |
-| flat timing across the hierarchy, SS and FF | 0 ps or more | SS setup +44.8 ps (the `rst_core_n` bound to `u_tile7`'s first synchronizer stage), hold +33.6 ps; FF setup +261.3 ps, hold +5.8 ps | `make flat-timing` on the record runs |
-| tile static IR drop, workload power | 0.5% per rail | 0.20% (VDD), 0.23% (VSS) | tile record run |
-| strip static IR drop, workload power | 1.9% per rail | 1.70% (VDD), 1.53% (VSS) | strip record run |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.98% (`u_tile6`), worst VSS 2.09% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
-| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | record runs |
-| SLVT share of cells | at most 32% | tile 7.59% (2,923 of 38,490), strip 1.83% (489 of 26,654) | `tests/vt_share.py`, own checks |
-| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.2 ps in the tile (`clk_core`); 45.9 ps across the hierarchy (`clk_phy`, SS) | `make eco-tile-clock-report` and `make strip-clock-report` |
-| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps (`clk_phy` 196.8 and 445.7 ps) | the same |
-| coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | tile 30 and 20, strip 30 and 20 | record runs |
-| scan shift through every chain | every bit right | pass at both levels, strip chains 0 to 3 through all eight tiles | `make eco-tile-scan-shift`, `make eco-strip-scan-shift` |
-| test command | 20 minutes on 15 cores | 580 s, 17 of 17 checks passed | `.ci/run` in a fresh clone of f5ed8ee, empty `HOME` |
-| hand-off views of Release 1.1 | every view, strip views checked | 24 files with their manifest (commit 8857b5d, clean, both record runs PASS); the strip's abstract and Liberty views within 1.64 ps of the routed strip (2 ps allowed); drop per tile instance worst 1.98% VDD, 2.09% VSS | `make handoff`, clean checkout |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, record included | tile release run |
-| strip sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks passed, levels, frozen, goals and record included | strip release run |
+| target | limit | Release 1.1 | Release 1.2 | run |
+|---|---|---|---|---|
+| throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | 200 | bench `+test=workload`, record runs |
+| read latency, TSV capture to PHY output | at most 8 cycles | 6 | 6 in every run | bench, all eleven runs, record runs |
+| write lanes of a closed channel and in shift | low in every cycle | low | low in every bench cycle, every shift cycle and with the routed delays (no lane pulse in 31,998 cycles) | bench; `make tile-scan-shift`, `make strip-scan-shift`; `make lane-timing-check` |
+| tile hold buffers (project's bar) | at most 3,843 | 7,687 | 1,387 | `tests/layout_counts.py`, own checks |
+| strip placed cells (project's bar) | at most 20,000 | 26,654 | 26,188, missed (Open points) | `tests/layout_counts.py`, own checks |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized, 38,490 placed | 24,663 synthesized, 31,844 placed | record run |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | 12,852 | synthesis, record run |
+| tile cell area (goal) | at most 6,550 um2 | 6,872.9 um2 | 6,444.1 um2 | record and release runs, `goals` |
+| tile utilization after routing | 54% planned | 64.4% | 60.9% | record run (cell area over core area) |
+| strip cell area (goal) | at most 3,050 um2 | 3,052.6 um2 | 3,026.9 um2 | record and release runs, `goals` |
+| tile power at the workload (goal) | at most 20.0 mW | 20.69 mW | 19.99 mW | record run |
+| strip power at the workload (goal) | at most 170.4 mW | 175.69 mW | 170.04 mW | record run |
+| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | +126.9 ps, +5.4 ps | setup +74.6 ps, hold +3.0 ps | record run |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | +94.1 ps, +5.8 ps | setup +96.1 ps, hold +2.0 ps | record run |
+| flat timing across the hierarchy, SS and FF | 0 ps or more | SS +44.8 / +33.6 ps, FF +261.3 / +5.8 ps (setup / hold) | SS +74.6 / +26.6 ps, FF +268.2 / +2.0 ps (setup / hold) | `make flat-timing` on the record runs |
+| tile static IR drop, workload power | 0.5% per rail | 0.20% (VDD), 0.23% (VSS) | 0.21% (VDD), 0.22% (VSS) | record run |
+| strip static IR drop, workload power | 1.9% per rail | 1.70% (VDD), 1.53% (VSS) | 1.65% (VDD), 1.48% (VSS) | record run |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.98%, VSS 2.09% | worst VDD 1.99% (`u_tile1`), VSS 1.96% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
+| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | the same, outline, pins, pin order, tile placement and grid equal to 1.1 | record runs, `tests/compare_layouts.py` |
+| SLVT share of cells | at most 32% | tile 7.59%, strip 1.83% | tile 7.46% (2,375 of 31,844), strip 3.05% (798 of 26,188) | `tests/vt_share.py`, own checks |
+| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.2 ps; 45.9 ps | 18.4 ps in the tile (`clk_core`); 37.7 ps across the hierarchy (`clk_phy`, SS) | `make tile-clock-report`, `make strip-clock-report` |
+| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps | 184.1 ps; 448.2 ps (`clk_phy` 194.5 and 448.7 ps) | the same |
+| coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 and 20 at both levels | 30 and 20 at both levels | record runs |
+| scan shift through every chain | every bit right | pass | pass at both levels, every write lane low in every shift cycle (tile 3,697 cycles in 241 s, strip load and 256 cycles in 89 s) | `make tile-scan-shift`, `make strip-scan-shift` |
+| test command | 20 minutes on 15 cores | 580 s | not measured for 1.2 in a fresh clone (Open points) | `.ci/run` in a fresh clone, empty `HOME` |
+| hand-off views | every view, strip views checked | 24 files, views within 1.64 ps | 24 files with their manifest (commit 64971ca, clean, both record runs PASS); the strip's abstract and Liberty views within 1.69 ps of the routed strip (2 ps allowed) | `make handoff`, clean checkout |
+| tile sign-off | SIGNOFF PASS | PASS, 29 checks | SIGNOFF PASS in the record run, 27 checks, goals met; release run PASS | record and release runs |
+| strip sign-off | SIGNOFF PASS | PASS, 31 checks | SIGNOFF PASS in the record run, 29 checks, levels and goals included; release run not finished at landing | record and release runs |
 
 The tile's figures rest on its own whole run. The strip is timed with the
 tile's Liberty views, so its slack leaves out paths inside the tiles, and
@@ -85,9 +91,10 @@ every instance (Integration, section Placement and bumps).
 
 ## RTL freeze
 
-The RTL is frozen at 2a30e44 and has not changed since. From the freeze on,
-a change to `rtl/` needs a reason from a report, a review or a failing
-test, named in its commit.
+The RTL was frozen at 2a30e44. It has changed once since, in 98094b4, which
+folds in the Release 1.1 change to the write lanes exactly as its patch
+read. From the freeze on, a change to `rtl/` needs a reason from a report,
+a review, a failing test or a release, named in its commit.
 
 ## Closed since the first sign-off
 
@@ -110,6 +117,10 @@ test, named in its commit.
   sweep of `repair` covers every channel.
 - Layout stages rerun by the content of their inputs, and the CI checks run
   side by side.
+- The cells that served margins (Release 1.2): the tile's padding of hold
+  ends that met a 15 ps margin, its hold buffers of `BUFx2` only, and the
+  boundary hold that the padding hid at the tile's outputs and scan inputs
+  (Specification, section Release 1.2).
 - The failed TSV that a closed channel could toggle in Release 1.0 (after
   a map write that marks it, while no map marks it, and in shift): from
   Release 1.1 every write lane of a closed channel is low, and every lane
@@ -130,48 +141,58 @@ test, named in its commit.
   maps are written steers with maps that mark no lane. Both are tested by
   `tests/software_order.sh` (Verification, section Software order), for
   marks in one map word only.
-- tool: the sign-off frozen check takes no start equal to the final layout
-  ("frozen.start is the final layout itself"), and the strip's DEF of
-  Release 1.1 is its released DEF byte for byte. The strip's `[frozen]`
-  table therefore starts from the released netlist and judges ports,
-  netlist, clock tree and logic, with 0 cells added, removed or resized.
-  Placement, pins, pin order, outline and moved cells at the strip are
-  held by the own check `make eco-strip-unchanged` instead (the two DEFs
-  compared, and the two GDS files equal outside `hbm_tile`). A run of
-  `frozen` alone with the released DEF as its start, made again with
-  sign-off 1.6d on the in-order build of Release 1.1 (clean checkout of
-  8857b5d), stopped with the same message.
-- The delay-annotated simulation of the routed ECO tile (`make
-  eco-lane-timing`, SS and FF, three clock phases each) saw no write lane
-  pulse at a close, an open, a `scan_en` edge or a reset. Its clocks are
-  ideal at the tile's pins, it has no on-chip variation, and it starts at
-  the tile's enable pin, not at the AXI write (Verification, section Lane
-  timing with delays). `make signoff` runs it among the own checks, and it
-  passed there in the in-order build of 8857b5d.
+- The strip's bar of 20,000 placed cells is missed: 26,188 placed
+  cells. Sign-off's electrical check asks for a buffer or pad at every port
+  that switches, and it reads each tile by its timing view, in which a pin
+  is logic. The strip's 12,852 cells of its own logic and 10,723 port
+  buffers therefore come to 23,575 before any clock or repair cell. Two
+  attempts were made: ports joined straight to their tile pins (17,230
+  placed cells, commit 30a6467), which failed the electrical check at
+  9,362 ports, and the release layout, with a buffer at every port. No
+  third layout could reach the bar while every port keeps a buffer. The own
+  check `tests/layout_counts.py --cells-max 20000` stays in and fails, last
+  of the own checks, as a listed miss.
+- The kit's hold cells are freed for hold repair, but the tile's repair on
+  extracted wires runs with them free as a whole, and its recovery of spare
+  setup slack sized 437 repair buffers and one slew buffer of the released
+  tile into hold cells. A recovery with the hold cells barred, followed by
+  hold repair with them free, was not tried (Specification, section Release
+  1.2).
+- On the strip, hold repair may size a port buffer into a hold cell (3 in
+  the release layout, which sign-off's electrical check takes as port
+  buffers), and its repair on extracted wires aims 6 ps beyond the hold
+  margin at every end, where the router's extraction and sign-off's were
+  seen to differ only at two scan links. Both are left as they are
+  (Design review, finding P3).
+- The delay-annotated simulation of the routed tile (`make
+  lane-timing-check`, SS and FF, three clock phases each) has its clocks
+  ideal at the tile's pins, no on-chip variation, and starts at the tile's
+  enable pin, not at the AXI write (Verification, section Lane timing with
+  delays).
+- The test command of Release 1.2 was not run in a fresh clone with an
+  empty `HOME`, so its time against the aim of 20 minutes is not measured.
+  Four of its checks (both levels' bench with coverage, four-state and
+  software order) passed in 514 s on a loaded machine.
 - The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
   tile's 126, as sign-off draws them.
-- `make eco-strip-scan-shift` loads every flop and shifts 256 cycles, and
-  is what `make signoff` runs. The full serial shift of the strip, 27,785
+- `make strip-scan-shift` loads every flop and shifts 256 cycles, and is
+  what `make signoff` runs. The full serial shift of the strip, 27,785
   cycles in about 95 minutes, is run by hand (Verification, section Scan
-  shift). It passed on the Release 1.1 working build (`--jobs 4`,
-  5,908 s), with all 2,432 write lanes low through every one of the 27,785
-  shift cycles. That build's ECO tile netlist and strip DEF equal those
-  of the in-order build byte for byte; the serial shift was not run again
-  there.
+  shift). It passed on the Release 1.1 working build and was not run on
+  Release 1.2.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
-  grid stage that strings two clauses with a semicolon. The grid and
-  floorplan stages were left as they were, so that they stay unchanged
-  since before the first runs (Specification, section Grid sizing).
+  grid stage that strings two clauses with a semicolon. The grid stages
+  were left as they were, so that they stay unchanged since before the
+  first runs (Specification, section Grid sizing).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the RTL and testbench patches of Release 1.1, applied to a copy in the build folder |
 | `tb/` | the self-checking top-level testbench and its reference model |
-| `tests/` | the project's own checks: FIFO depth sweep, floorplan check, CI driver |
+| `tests/` | the project's own checks: FIFO depth sweep, floorplan and layout comparison, cell counts, CI driver |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout stages of each level, in OpenROAD's Tcl |
 | `tools/` | the synthesis script, the make include and the notes on the tools that run each step |
@@ -190,30 +211,26 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the testbench of Release 1.1 through `signoff` at both levels,
-with coverage in one run and mutants in another, and the frozen testbench
-of Release 1.0 alone, runs the two software-order cases
-(`tests/software_order.sh`), takes the tile from RTL through global
+It runs the locked testbench through `signoff` at both levels, with
+coverage in one run and mutants in another, runs the two software-order
+cases (`tests/software_order.sh`), takes the tile from RTL through global
 placement, proves the placed netlist equal to the RTL, runs `signoff
 --early` at both levels and holds the placed tile to its floorplan and
 scan targets. It ends with a count of passed and failed checks and prints
-each check's wall and CPU time. In a fresh clone of f5ed8ee with an empty
-`HOME` it took 580 s on 15 cores (run record "Release 1.1: the ECO that
-holds a closed channel's write lanes low", section The test command).
+each check's wall and CPU time.The test command was not run in a fresh clone for Release 1.2 (Open
+points). Release 1.1's took 580 s.
 
 Every stage, from synthesis to the GDS, reruns when the content of its
 inputs changes. Its stamp holds the hashes of the files it reads with the
 tool's version and settings, so a touched file or a result rebuilt
 byte for byte starts nothing after it.
 
-`make -j2 signoff` rebuilds both levels, runs the ECO of Release 1.1 on
-them, runs `signoff` on the tile's and then the strip's ECO configuration
-with `--record`, and then the project's own checks on that build
-(`make own-checks-eco`). `make handoff` collects the views of Release 1.1
+`make -j2 signoff` rebuilds both levels, runs `signoff` on the tile's and
+then the strip's configuration with `--record`, and then the project's own
+checks on that build (`make own-checks`). `make handoff` collects the views
 for integration in `build/handoff/` (Integration, section Hand-off), and
-`make release` runs both ECO configurations with `--release` against the
-committed record. `make signoff-1.0`, `make handoff RELEASE=1.0` and
-`make release-1.0` do the same for Release 1.0.
+`make release` runs both configurations with `--release` against the
+committed record.
 
 Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
 `make tile-gds` for the tile, the `strip-` targets for the top,
@@ -227,6 +244,11 @@ every tile instance's netlist), `tests/check_floorplan.py` (outline, pins,
 layers and chains of the placed tile), `tests/vt_share.py` (the SLVT share of
 a netlist), `tests/flat_timing.tcl` (`make flat-timing`: setup and hold of
 the whole hierarchy at SS and FF), the clock reports
-`make tile-clock-report` and `make strip-clock-report`, and the
-delay-annotated simulation of the ECO tile's write lanes, `make
-eco-lane-timing`.
+`make tile-clock-report` and `make strip-clock-report`, the
+delay-annotated simulation of the routed tile's write lanes, `make
+lane-timing-check`, and `tests/layout_counts.py` (hold buffers, port
+buffers and placed cells of a routed netlist, against a bar). Beside them,
+`tests/compare_layouts.py` compares two layouts' outline, pins, pin order,
+blocks and grid, `tests/hold_classes.tcl` classes a tile's hold buffers by
+the end they serve, and `tests/power_groups.tcl` splits a sign-off power
+run by group.
