@@ -33,7 +33,7 @@ inputs as well as its inputs from the strip, and its outline is fixed at
 that of the RTL freeze. The strip keeps a buffer at every port, which
 sign-off's electrical check requires, so its bar of 20,000 placed cells is
 missed (see Open points). The Release 1.1 change to the write lanes now
-stands in the RTL. From one clean checkout in an empty build folder, the record runs of both levels gave SIGNOFF PASS with their goals met, the hand-off views passed their check, and the own checks ran (run record "Release 1.2: hold and port buffers recovered"). The `--release` runs had not ended when this README was written.
+stands in the RTL. From one clean checkout in an empty build folder, the record runs of both levels gave SIGNOFF PASS with their goals met, the hand-off views passed their check, and the own checks ran (run record "Release 1.2: hold and port buffers recovered"). The tile's `--release` run gave SIGNOFF PASS (28 checks), and the strip's was still running, with every check so far passed, when this README was written.
 
 **Releases 1.0 and 1.1.** Their figures stay in their run records. Each is
 rebuilt from its own commit: Release 1.1 from 8857b5d with `make signoff`,
