@@ -105,17 +105,28 @@ module axil_slave (
   assign write_open_next = write_issue || (write_open && !b_handshake);
   assign read_open_next = read_issue || (read_open && !r_handshake);
 
+  // The slave takes its reset through a register of its own in clk_cfg, because rst is
+  // raised on a clk_core edge that may fall between two clk_cfg edges. The ready outputs
+  // also take the input of that register, so that they fall on the edge on which it rises
+  // and are low in every cycle in which the slave is in reset.
+  logic slave_rst;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    slave_rst <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slave_rst) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
       read_after_write <= 1'b0;
       write_open <= 1'b0;
       read_open <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      // the state is cleared at this edge, so the rise waits only for rst to fall
+      s_axil_awready <= !rst;
+      s_axil_wready <= !rst;
+      s_axil_arready <= !rst;
       request_valid <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
@@ -124,9 +135,9 @@ module axil_slave (
       read_after_write <= read_after_write_next;
       write_open <= write_open_next;
       read_open <= read_open_next;
-      s_axil_awready <= !aw_full_next && !write_open_next;
-      s_axil_wready <= !w_full_next && !write_open_next;
-      s_axil_arready <= !ar_full_next && !read_open_next;
+      s_axil_awready <= !rst && !aw_full_next && !write_open_next;
+      s_axil_wready <= !rst && !w_full_next && !write_open_next;
+      s_axil_arready <= !rst && !ar_full_next && !read_open_next;
       request_valid <= read_issue || write_issue;
     end
   end
@@ -148,7 +159,7 @@ module axil_slave (
   logic read_error;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (slave_rst) begin
       s_axil_bvalid <= 1'b0;
       write_error <= 1'b0;
       s_axil_rvalid <= 1'b0;
@@ -190,22 +201,22 @@ module axil_slave (
   end
 
   bvalid_held: assert property (
-    @(posedge clk) disable iff (rst || !checks_armed)
+    @(posedge clk) disable iff (rst || slave_rst || !checks_armed)
     s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid
   );
 
   rvalid_held: assert property (
-    @(posedge clk) disable iff (rst || !checks_armed)
+    @(posedge clk) disable iff (rst || slave_rst || !checks_armed)
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid
   );
 
   one_write_outstanding: assert property (
-    @(posedge clk) disable iff (rst || !checks_armed)
+    @(posedge clk) disable iff (rst || slave_rst || !checks_armed)
     response_valid && response_write |-> !s_axil_bvalid
   );
 
   one_read_outstanding: assert property (
-    @(posedge clk) disable iff (rst || !checks_armed)
+    @(posedge clk) disable iff (rst || slave_rst || !checks_armed)
     response_valid && !response_write |-> !s_axil_rvalid
   );
 

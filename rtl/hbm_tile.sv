@@ -149,8 +149,11 @@ module hbm_tile
     .q   (core_ready_phy)
   );
 
+  // phy_ready also takes the inputs of phy_reset, so that it falls on the edge on which
+  // phy_reset rises and is low in every cycle in which the PHY side is in reset.
   always_ff @(posedge clk_phy) begin
-    phy_ready <= !phy_reset && enable_phy && core_ready_phy && rd_running[0] && rd_running[1];
+    phy_ready <= !core_pin_in_phy && !phy_pin_in_phy && !phy_reset
+              && enable_phy && core_ready_phy && rd_running[0] && rd_running[1];
   end
 
   command_decode u_command_decode (

@@ -1177,6 +1177,22 @@ module hbm_strip_tb;
       end
     endcase
 
+    // The PHY side enters reset on the fourth clk_phy edge after a tile pin
+    // falls (two synchronizer stages, the stretch register and the register
+    // that merges both pins), so phy_ready is low in the cycle that the fifth
+    // edge ends. A fall in the time step of a clk_phy edge is not judged.
+    if (which != "cfg" && !near($realtime, phy_rise) && !near($realtime, phy_rise + period))
+      fork
+        begin
+          wait_phy(4);
+          @(posedge clk_phy);
+          for (int channel = 0; channel < CHANNELS; channel++)
+            if (phy_ready[channel] !== 1'b0)
+              fail($sformatf("ch%0d phy_ready high in the cycle that ends with the fifth clk_phy edge after rst_%s_n fell, while the PHY side is in reset",
+                             channel, which));
+        end
+      join_none
+
     fork
       begin
         #(hold * period + ps(10 + test_rng.below(period_ps / 2)));
