@@ -427,7 +427,9 @@ a ``clk_core`` edge that ends a cycle in which ``cfg_phase`` is high, so it
 uses ``cfg_phase`` as the enable of its AXI4-Lite registers. Its path
 between its register and the port then has one ``clk_core`` cycle.
 ``cfg_phase`` stays low while the configuration logic is in reset, which
-holds such a master off until the slave can answer.
+holds such a master off until the slave can answer. The slave drops the
+accesses outstanding at ``rst_cfg_n`` without a response, so the master
+must be reset by ``rst_cfg_n`` as well.
 
 Reset sequence
 --------------
@@ -464,33 +466,9 @@ The sequence after power-up is:
    ``phy_ready`` is high.
 
 ``phy_ready`` rises once both FIFOs of both pseudo-channels run and
-``MODE.ENABLE`` is set. Its rise is counted in ``clk_phy`` rising edges,
-edge 1 being the first after the reference, for an enabled channel
-``C`` with its maps loaded (Interface, section Resets).
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - counted from
-     - earliest edge
-     - latest edge
-   * - ``rst_core_n`` or ``rst_phy_n``
-     - the pin's release
-     - 20
-     - 23
-   * - ``rst_cfg_n``
-     - the ``clk_core`` edge that takes the ``MODE`` write that sets
-       ``ENABLE``
-     - 8 + 2C
-     - 9 + 2C
-
-In zero-delay simulation the rise comes at the earliest edge at every
-``clk_phy`` phase of the testbench's reset, ``phase`` and ``slip`` runs.
-The latest edge allows each clock crossing on the way to resolve one
-cycle late. A reset that falls while a read burst is crossing may cut it
-after half A has reached the PHY. All other bursts arrive whole and in
-order.
+``MODE.ENABLE`` is set. The earliest and latest ``clk_phy`` edges of the
+rise after each reset, and what a reset does to the bursts in flight, are
+given in Interface, sections Resets and Clocks and resets.
 
 ``MODE.ENABLE`` must be cleared before a map is changed, and every map
 must be written before ``MODE.ENABLE`` is set. After ``rst_cfg_n`` the maps
@@ -504,7 +482,17 @@ Scan
 ----
 
 ``scan_en`` selects shift in all chains and opens all clock gates, so
-``clk_cfg`` equals ``clk_core`` while it is high. Shift runs at 100 MHz
+``clk_cfg`` equals ``clk_core`` while it is high.
+
+Only the write TSV lanes are gated by ``scan_en``. In shift they are low,
+and write valid, the selects and the command fields carry the chains'
+data. In capture cycles (``scan_en`` low between shifts) the lanes, write
+valid, selects and command fields show their registers' scan-loaded
+values, and the capture edge loads them from the loaded tile enable, lane
+selects and FIFO data, so a failed TSV is driven whenever a pattern puts a
+1 there. A pattern keeps every TSV output low when it loads 0 into the
+write lane, write valid, select and command registers, the tiles' enable
+registers and the top's ``MODE.ENABLE`` bits. Shift runs at 100 MHz
 (10 ns) on all clocks. The strip has six chains (``scan_in[5:0]``,
 ``scan_out[5:0]``), each on one clock. Chains 0 to 3 run through the
 tile chain of the same index in tile 0 to tile 7 and end in one return

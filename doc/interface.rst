@@ -40,13 +40,15 @@ clock gates that pass every second pulse. An AXI4-Lite master that runs on
 ``clk_core`` edge that ends a cycle in which ``cfg_phase`` is high.
 
 Each reset pin must stay low for at least four ``clk_core`` cycles, so that
-both clocks sample it. A reset that falls while a read burst is crossing may
-cut it after half A has reached the PHY. All other bursts arrive whole and
-in order. Inside the tile each pin is synchronized separately into both
-clocks through synchronizers of equal depth, and each synchronized reset is
-stretched to at least eight cycles of its clock after the pin rises. A
-retiming FIFO is held in reset while either pin's synchronized copy is
-active in its clock.
+both clocks sample it. A reset that falls while a burst is crossing may cut
+it after its half A in either direction, a read burst after half A has
+reached the PHY and a write burst after half A has left on the TSV side. The
+write side carries no first-half marker. Every burst that a reset does not
+cut arrives whole and in order. Inside the tile each pin is synchronized
+separately into both clocks through synchronizers of equal depth, and each
+synchronized reset is stretched to at least eight cycles of its clock after
+the pin rises. A retiming FIFO is held in reset while either pin's
+synchronized copy is active in its clock.
 
 Scan
 ----
@@ -350,7 +352,10 @@ With ``MODE.PARITY_CHECK`` set, a word with odd parity is dropped, and the
 pseudo-channel that its bit names reports one ``cfg_err_parity`` event.
 The event counts cycles, so a row word and a column word that both fail in
 one cycle for one pseudo-channel make one event. With the bit clear the
-parity bit is ignored.
+parity bit is ignored. A new setting applies from the word taken on the
+third ``clk_phy`` edge after the ``clk_core`` edge on which ``MODE``
+changes (the fourth when the synchronizer resolves late), and earlier
+words use the old one.
 
 Repair maps
 -----------
@@ -375,10 +380,11 @@ where ``dir`` is 0 for write and 1 for read, and ``slot`` is 0 or 1. Bits
 Failed TSV lanes
 ----------------
 
-A write TSV lane that the tile's map marks failed is driven low in every
-``clk_core`` cycle, with ``MODE.ENABLE`` low or high and in reset, because
-the tile clears all three of its source selects. A failed read TSV lane is
-captured but taken by no data lane.
+In functional operation, a write TSV lane that the tile's map marks failed
+is driven low in every ``clk_core`` cycle, with ``MODE.ENABLE`` low or high
+and in reset, because the tile clears all three of its source selects. Scan
+shift and capture are given in Integration, section Scan. A failed read TSV
+lane is captured but taken by no data lane.
 
 From Release 1.1, every write lane of a closed channel is low as well, so
 that no failed TSV is driven while software changes the maps. The lanes
@@ -441,7 +447,9 @@ are carried out in the order of their address handshakes, so a read whose
 their handshake until the ``B`` handshake, and ``arready`` from its
 handshake until the ``R`` handshake. Each access, mapped or not, answers
 18 ``clk_cfg`` cycles after its address handshake (and its ``W``) with a
-free response channel. Address bits 1:0 are ignored. Channel ``C`` has its
+free response channel. A read whose ``AR`` comes in the same cycle as a
+write's ``AW``, or while that write waits for its ``W``, answers one cycle
+after that write. Address bits 1:0 are ignored. Channel ``C`` has its
 registers at ``0x40 * C`` plus the offset below. Addresses from ``0x200``
 up, and offsets not listed, are unmapped.
 
@@ -505,8 +513,10 @@ Requests that meet
        kept after the clear, and the counter reads 1. No event is lost or
        counted twice
    * - counter read while events arrive
-     - the value is taken on one ``clk_core`` edge that coincides with a
-       ``clk_cfg`` edge. It includes every event counted before that edge,
+     - channel ``C``'s value is taken on the ``clk_cfg`` edge on which a
+       write there would act, ``2 + C`` edges after the ``AR`` handshake
+       or, when the read waits for a write, one edge after that write
+       acts. It includes every event counted before that edge,
        and an event counted on that edge shows in the next read. The top
        registers each tile event once before it counts it.
    * - ``MAPk`` written while the channel is enabled
@@ -547,15 +557,26 @@ Resets
      - the same in every tile, and the top's counters, mode and maps are
        kept
    * - ``rst_cfg_n`` alone
-     - the AXI slave drops its outstanding accesses without a response,
-       ``MODE`` and ``MAPk`` return to their reset values and the counters
-       are cleared. With ``ENABLE`` low the tiles close their ports as
-       above, but their FIFOs keep running. ``cfg_phase`` is low while the
-       configuration logic is in reset, from at most one cycle after its
-       reset reaches the divider. The reset passes one register per channel
-       slice, so slice ``C`` enters and leaves reset ``C + 1`` ``clk_core``
-       cycles after the divider, and a response can still appear in the
-       first cycles after the pin falls.
+     - the AXI slave enters reset on the fourth ``clk_core`` edge after the
+       pin falls, with ``awready``, ``wready`` and ``arready`` low from that
+       edge, and drops its outstanding accesses without a response. ``MODE``
+       and ``MAPk`` return to their reset values and the counters are
+       cleared. With ``ENABLE`` low the tiles close their ports as above,
+       but their FIFOs keep running. ``cfg_phase`` is low from the fourth
+       ``clk_core`` edge after the pin falls and is first high after the
+       twelfth edge after it rises (each one edge later when the first
+       synchronizer stage resolves late). The reset passes one register per
+       channel slice, so slice ``C`` enters and leaves reset ``C + 1``
+       ``clk_core`` cycles after the divider, and a response can still
+       appear in the first cycles after the pin falls.
+
+After ``rst_core_n`` or ``rst_phy_n`` falls, ``phy_ready`` is low from the
+fourth ``clk_phy`` edge, the edge on which the PHY side enters reset, the
+TSV selects, command fields and write valid are low from the fifth
+``clk_core`` edge, and ``phy_pcN_rd_valid`` is low from the fifth
+``clk_phy`` edge (each one edge later when the first synchronizer stage
+resolves late). Items that leave the tile before then are delivered, and
+the rest are lost.
 
 After a reset, ``phy_ready`` rises once both FIFOs of both pseudo-channels
 run and ``MODE.ENABLE`` is set. Read halves that reach the PHY side before
@@ -576,11 +597,11 @@ case counts from the write. ``C`` is the channel number.
      - latest edge
    * - ``rst_core_n``
      - the pin's release
-     - 20
+     - 19, and 20 at a fixed phase
      - 23
    * - ``rst_phy_n``
      - the pin's release
-     - 20
+     - 19, and 20 at a fixed phase
      - 23
    * - ``rst_cfg_n``
      - the ``clk_core`` edge that takes the address and data of the
@@ -594,11 +615,13 @@ cycles, the stretch register and the register that merges both pins), and
 the writer's pointer first steps at edge 14. The step crosses into
 ``clk_core`` through two flops and starts the reader, the core side
 registers its ready and passes it back through two flops, and ``phy_ready``
-is registered at edge 20. The read FIFO's reader runs from edge 16 or 17,
-depending on the phase. A ``MODE`` write reaches slice ``C`` ``2 + C``
-``clk_cfg`` edges after the edge that takes it, and the tile registers the
-enable once and synchronizes it into ``clk_phy`` through two flops. In
-zero-delay simulation the rise comes at the earliest edge at every
+is registered at edge 20. When the ``clk_phy`` edges move by a few ps around
+the ``clk_core`` edges, both crossings of this round trip can resolve early,
+and ``phy_ready`` then rises at edge 19. The read FIFO's reader runs from
+edge 16 or 17, depending on the phase. A ``MODE`` write reaches slice ``C``
+``2 + C`` ``clk_cfg`` edges after the edge that takes it, and the tile
+registers the enable once and synchronizes it into ``clk_phy`` through two
+flops. In zero-delay simulation the rise comes at edge 20 at every fixed
 ``clk_phy`` phase of the runs ``reset_core``, ``reset_phy``, ``reset_cfg``,
 ``phase`` and ``slip``. Each crossing on the path can resolve one cycle late
 in silicon, three crossings after a pin and one after a write, which gives
@@ -615,9 +638,14 @@ A retiming FIFO latches the distance between the synchronized write pointer
 and its read pointer, in slots, when its reader starts. It reports a slip
 when the distance differs from the latched value in two consecutive reader
 cycles, and then latches the new distance. One cycle of synchronizer
-jitter is not reported. A slip of two slots or more reports at least
-one event, and one event for each slot of change, so a clock that stops for
-four cycles counts one or two events. Parity events are not gated by
+jitter is not reported. A writer clock that stops reports one event for
+each slot of the stop. The read FIFO's events cross into ``clk_core``
+through an event synchronizer, so a ``clk_core`` stop reports at least one
+of them. A reader clock that stops reports one event, sometimes two, and
+none when the stop lies within one cycle of a multiple of
+4 x ``FIFO_DEPTH`` cycles. The other FIFO of the pseudo-channel reports
+that stop. A stop of an odd number of cycles counts as the even stop one
+cycle shorter or longer. Parity events are not gated by
 ``MODE.ENABLE``, but words are taken only while ``phy_ready`` is high, so
 a closed channel raises no new parity event.
 
@@ -660,4 +688,7 @@ reads and writes back to back. Read latency, from the ``clk_core`` edge that
 loads half A into the TSV capture register to the ``clk_phy`` edge that
 loads it into the PHY output register, is at most 8 cycles. The design's
 bound is 7 cycles, and the latency is 5 to 6 cycles with a fast pointer
-crossing.
+crossing. Write latency, from the ``clk_phy`` edge that takes a write half
+or command into the PHY input register to the ``clk_core`` edge that drives
+it on the TSV side, is fixed from each reset. It is 6 to 7 cycles with a
+fast pointer crossing and at most 8 at the crossing's bound.

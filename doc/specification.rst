@@ -192,22 +192,15 @@ pointer distance that it sees at start, held as the write pointer expected
 at its read pointer, and compares the synchronized write pointer with it in
 each cycle. A slip is reported on ``cfg_err_wr_slip`` or
 ``cfg_err_rd_slip`` when the two differ in two consecutive reader cycles.
-The reader then latches the new distance, so each new distance that holds
-for two cycles is reported once. The read FIFO's slip is raised in
-``clk_phy`` and passes an event synchronizer into ``clk_core``.
-
-=============================================  ================================
-event                                          events from the FIFO
-=============================================  ================================
-one cycle of synchronizer jitter               none
-writer's clock stopped for four cycles         two
-reader's clock stopped for four cycles         one, sometimes two
-=============================================  ================================
+The reader then latches the distance of the second differing cycle. The
+read FIFO's slip is raised in ``clk_phy`` and passes an event synchronizer
+into ``clk_core``. The events that a stopped clock reports are given in
+Interface, section FIFO slips.
 
 A stopped writer clock holds its pointer while the expected value runs on,
-so the distance changes one slot at a time and each slot is reported. A
-stopped reader clock makes the synchronized pointer jump by both slots at
-once. A one-slot slip is missed only when the crossing lies within a cycle
+so the distance changes one slot at a time. A stopped reader clock makes
+the synchronized pointer jump by all the slots of the stop at once. A
+one-slot slip is missed only when the crossing lies within a cycle
 of a synchronizer edge and the synchronizer's resolution moves by one cycle
 together with the slip, because the distance then differs from the latched
 value in every second cycle only, as with jitter. An assertion in the
@@ -348,7 +341,10 @@ The PHY port cannot refuse a transfer. The tile therefore drives
 ``phy_ready``, which is high only while both FIFOs of both pseudo-channels
 run and ``MODE.ENABLE`` is set, and the PHY starts commands and write data
 only while it is high. It therefore sends no command that the tile would
-drop.
+drop. The ``phy_ready`` register also takes the inputs of the register that
+merges both pins in ``clk_phy``, so it falls on the edge on which the PHY
+side enters reset and is low in every cycle in which that side is in
+reset.
 
 Top
 ---
@@ -384,8 +380,9 @@ The register bus is folded and has a fixed latency. A request runs east
 through one stage in each of the eight slices, turns at the east end and
 returns west through the same slices. A slice acts on a write as the
 request enters its stage, and a read picks up its data there on the way
-east. Each access therefore answers 18 ``clk_cfg`` cycles after its
-handshake (for a write, the later of ``AW`` and ``W``). These are one cycle
+east. An access that does not wait for a write therefore answers 18
+``clk_cfg`` cycles after its handshake (for a write, the later of ``AW``
+and ``W``). These are one cycle
 to send, eight stages each way and one for the response register.
 Unmapped accesses travel the bus as well, which keeps the answers in order,
 and the slave answers them with SLVERR and read data 0.
@@ -405,7 +402,11 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The top synchronizes ``rst_cfg_n`` and ``rst_core_n`` into ``clk_core``
-with the same stretch as the tile. It passes ``rst_core_n`` and
+with the same stretch as the tile. The synchronized configuration reset can
+rise between two ``clk_cfg`` edges, so the AXI4-Lite slave takes it through
+a register of its own on ``clk_cfg``. Its ready registers take that
+register's input as well, so they fall on the edge on which the slave
+enters reset. It passes ``rst_core_n`` and
 ``rst_phy_n`` to the tiles unchanged, because each tile synchronizes both
 pins itself. The synchronized configuration and core resets each pass one
 register per slice, beside the phase copy, so slice ``C`` enters and
