@@ -154,6 +154,21 @@ four-state:
 	  grep -h 'UNKNOWN\|NONZERO\|FOUR STATE' $(FOUR_STATE_OUT)/sim.log; \
 	  grep -q 'FOUR STATE PASS' $(FOUR_STATE_OUT)/sim.log && exit $$status; exit 1
 
+# AXI4-Lite reset check
+# The slave's readies after rst_cfg_n, with the top's synchronizer and divider in front of it.
+AXIL_RESET_RTL ?= $(addprefix rtl/,hbm_pkg.sv sync_bit.sv reset_sync.sv clock_gate.sv cfg_clock_divider.sv axil_slave.sv)
+AXIL_RESET_OUT ?= $(BUILD)/verify/axil_reset
+
+.PHONY: axil-reset
+
+axil-reset:
+	@mkdir -p $(AXIL_RESET_OUT)
+	@test -f $(FOUR_STATE_CELLS) || { echo "AXI RESET FAIL: no cell models at $(FOUR_STATE_CELLS)"; exit 1; }
+	$(SIM) -nospecify --seed 1 --top axil_reset_tb $(FOUR_STATE_CELLS) $(AXIL_RESET_RTL) tests/axil_reset_tb.sv \
+	  > $(AXIL_RESET_OUT)/sim.log 2>&1; status=$$?; \
+	  grep -h 'ERROR\|AXI RESET\|readies' $(AXIL_RESET_OUT)/sim.log | head -n 20; \
+	  ! grep -q 'ERROR' $(AXIL_RESET_OUT)/sim.log && grep -q 'AXI RESET PASS' $(AXIL_RESET_OUT)/sim.log && exit $$status; exit 1
+
 # activity of a gate-level bench run
 SIM_THREADS ?= 4
 
