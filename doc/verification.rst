@@ -137,12 +137,15 @@ before a reset may arrive after it has taken effect.
        cycles later
      - from 4 cycles after the write response
 
-``cfg_phase`` must be low from 4 cycles after ``rst_cfg_n`` falls until it
-rises. The configuration reset reaches the channel registers one after
-another along the register bus, which is why its bounds are wider. Around
-it the tile may steer a half with the reset maps as well as with the loaded
-ones (Interface, section Requests that meet), and the DRAM
-model accepts either.
+In the reset task, ``phy_ready`` of every channel must also be low in the
+cycle that ends with the fifth ``clk_phy`` edge after ``rst_core_n`` or
+``rst_phy_n`` falls, unless the pin falls in the time step of a ``clk_phy``
+edge. ``cfg_phase`` must be low from 4 cycles after ``rst_cfg_n`` falls
+until it rises. The configuration reset reaches the channel registers one
+after another along the register bus, which is why its bounds are wider.
+Around it the tile may steer a half with the reset maps as well as with the
+loaded ones (Interface, section Requests that meet), and the DRAM model
+accepts either.
 
 The counter rules are checked with bad-parity streams on channels 0 and 7:
 pseudo-channel 0 has an event on every ``clk_core`` edge and
@@ -162,8 +165,9 @@ Assertions in the RTL
 
 The RTL holds concurrent assertions on the FIFO pointer codes and read
 selects, the steering selects, the die selects of a closed pseudo-channel,
-the copies of ``cfg_phase`` along the register bus, the counter clears and
-the AXI4-Lite handshakes. Any failed assertion fails the run. Each is off
+the copies of ``cfg_phase`` along the register bus, the counter clears,
+the AXI4-Lite handshakes and the slave's ready outputs while it is in
+reset. Any failed assertion fails the run. Each is off
 while its reset is high, and is armed only once that reset has been high for
 four cycles of its clock. Sign-off's gate-level check simulates the tiles as
 RTL from random state, and a tile's reset synchronizer can then pulse its
@@ -538,6 +542,13 @@ failed build or a missing input. Those that build or simulate work in
    * - ``tests/four_state.sh``
      - control outputs of ``hbm_strip`` in the four-state simulator, through
        ``make four-state``, with ``tests/four_state_tb.sv``
+   * - ``tests/axil_reset.sh``
+     - the AXI4-Lite slave behind the top's ``rst_cfg_n`` synchronizer and
+       divider, through ``make axil-reset``, with ``tests/axil_reset_tb.sv``.
+       In 64 resets at random points of the cycle, ``awready``, ``wready``
+       and ``arready`` must be high before the pin falls, low in every
+       cycle from the one that ends with the fifth ``clk_core`` edge after
+       it until the release, and high again within 24 edges after it
    * - ``tests/scan_shift.py NETLIST TOP CHAINS``
      - a shift through every scan chain of a stitched netlist, and with
        ``--macro`` through every instance of a macro
@@ -618,8 +629,8 @@ machine's 15 cores among its checks. It runs each level's mutants apart
 from its bench and coverage, on the configurations of Release 1.2, then
 the tile's placement, the strip's synthesis, the tile's views, the tile's
 equivalence check, the early sign-off runs of both levels, the FIFO
-jitter, four-state and software-order checks, and the tile's floorplan
-check. It ends with the number of checks passed and failed.
+jitter, four-state, AXI4-Lite reset and software-order checks, and the
+tile's floorplan check. It ends with the number of checks passed and failed.
 
 FIFO testbench
 ~~~~~~~~~~~~~~
@@ -870,6 +881,11 @@ to copies in ``build/verify/``, not to ``rtl/`` or to a build result.
        reset
      - ``tests/four_state.sh --fault bvalid_no_reset``
      - ``s_axil_bvalid`` unknown
+   * - ``tests/faults/ready_late_in_reset.patch``: ``awready`` without the
+       input of the slave's reset register
+     - ``tests/axil_reset.sh --fault ready_late_in_reset``
+     - ``awready`` high in the cycle that ends with the fifth edge in each
+       of the 64 resets, and the assertion ``ready_low_in_reset`` fails
    * - ``tests/faults/swap_scan_inputs.py``: two scan inputs of chain 1
        swapped in a copy of the netlist
      - ``tests/scan_shift.py`` on the copy

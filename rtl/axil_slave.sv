@@ -215,6 +215,11 @@ module axil_slave (
     response_valid && response_write |-> !s_axil_bvalid
   );
 
+  ready_low_in_reset: assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    slave_rst |-> !s_axil_awready && !s_axil_wready && !s_axil_arready
+  );
+
   one_read_outstanding: assert property (
     @(posedge clk) disable iff (rst || slave_rst || !checks_armed)
     response_valid && !response_write |-> !s_axil_rvalid

@@ -2,6 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/tests/rtl_fault.sh"
 work=$root/build/verify/fifo
 rtl=$root/rtl
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -14,13 +15,7 @@ known_misses=${KNOWN_MISSES-slot_slip}
 
 if [ "${1:-}" = "--fault" ] && [ -n "${2:-}" ]; then
   work=$root/build/verify/fifo_$2
-  rm -rf "$work"
-  mkdir -p "$work"
-  cp -r "$root/rtl" "$work/rtl"
-  if ! patch -s -d "$work" -p1 < "$root/tests/faults/$2.patch"; then
-    echo "FAIL: $2.patch does not apply"
-    exit 1
-  fi
+  copy_with_fault "$work" "$2"
   rtl=$work/rtl
 elif [ $# -gt 0 ]; then
   echo "usage: $0 [--fault NAME]"

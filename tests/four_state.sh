@@ -2,19 +2,14 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source "$root/tests/rtl_fault.sh"
 cd "$root"
 out=build/verify/four_state
 settings=()
 
 if [ "${1:-}" = "--fault" ] && [ -n "${2:-}" ]; then
   out=build/verify/four_state_$2
-  rm -rf "$out"
-  mkdir -p "$out"
-  cp -r rtl "$out/rtl"
-  if ! patch -s -d "$out" -p1 < "tests/faults/$2.patch"; then
-    echo "FAIL: $2.patch does not apply"
-    exit 1
-  fi
+  copy_with_fault "$out" "$2"
   settings=("FOUR_STATE_RTL=$out/rtl/hbm_pkg.sv $(ls "$out"/rtl/*.sv | grep -v '/hbm_pkg\.sv$' | tr '\n' ' ')")
 elif [ $# -gt 0 ]; then
   echo "usage: $0 [--fault NAME]"

@@ -42,6 +42,7 @@ CHECKS = [
     # verilator builds with -j 4, then each run takes one core
     ("fifo_jitter", 4, [], ["bash", "tests/fifo_jitter.sh"]),
     ("four_state", 1, [], ["bash", "tests/four_state.sh"]),
+    ("axil_reset", 1, [], ["bash", "tests/axil_reset.sh"]),
     ("software_order", 2, [], ["bash", "tests/software_order.sh"]),
     ("tile_floorplan", 1, ["tile_placement"], ["make", "tile-floorplan-check"] + TOOL_THREADS),
 ]

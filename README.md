@@ -238,7 +238,8 @@ Other targets: `make synth-tile`, `make tile-place`, `make tile-final` and
 sign-off of every level. The project's own checks are `tests/fifo_jitter.sh`
 (retiming FIFO under synchronizer jitter), `tests/ir_per_tile.py` (each tile
 instance's drop per rail at 1.25 times the workload's power), `tests/four_state.sh` (no unknown
-control output after reset), `tests/scan_shift.py` (a shift through every
+control output after reset), `tests/axil_reset.sh` (the AXI4-Lite readies
+low while the slave is in reset), `tests/scan_shift.py` (a shift through every
 chain of a stitched netlist; `make strip-scan-shift` runs it on the strip with
 every tile instance's netlist), `tests/check_floorplan.py` (outline, pins,
 layers and chains of the placed tile), `tests/vt_share.py` (the SLVT share of
