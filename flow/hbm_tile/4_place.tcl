@@ -8,6 +8,7 @@ set ::sdc_mode layout
 read_sdc $sdc_file
 set_platform_rc
 set_platform_dont_use
+set_tile_optimization
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/place
 set block [ord::get_db_block]

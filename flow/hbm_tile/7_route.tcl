@@ -10,6 +10,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_platform_rc
 set_platform_dont_use
+set_tile_optimization
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/route
 

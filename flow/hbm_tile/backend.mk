@@ -30,7 +30,7 @@ tile-routed-views: $(TILE_ROUTED_VIEWS)/hbm_tile.lef \
 
 # clock tree
 $(TILE_STAMPS)/6_cts.sha256: $(TILE_FLOW)/6_cts.tcl $(tile_backend_inputs) $(TILE_BUILD)/place/hbm_tile.odb \
-  $(wildcard tools/hooks/tile_cts.tcl tools/hooks/tile_hold.tcl) FORCE
+  $(wildcard tools/hooks/tile_cts.tcl tools/hooks/tile_hold.tcl tools/hooks/tile_optimize.tcl) FORCE
 	$(call tile_stamp,$(TILE_FLOW)/6_cts.tcl)
 
 $(TILE_BUILD)/cts/hbm_tile.odb: $(TILE_STAMPS)/6_cts.sha256
@@ -38,7 +38,7 @@ $(TILE_BUILD)/cts/hbm_tile.odb: $(TILE_STAMPS)/6_cts.sha256
 
 # routing
 $(TILE_STAMPS)/7_route.sha256: $(TILE_FLOW)/7_route.tcl $(tile_backend_inputs) $(TILE_BUILD)/cts/hbm_tile.odb \
-  $(wildcard tools/hooks/tile_hold.tcl tools/hooks/tile_route.tcl) $(TILE_PLATFORM)/rcx_patterns.rules FORCE
+  $(wildcard tools/hooks/tile_hold.tcl tools/hooks/tile_route.tcl tools/hooks/tile_optimize.tcl) $(TILE_PLATFORM)/rcx_patterns.rules FORCE
 	$(call tile_stamp,$(TILE_FLOW)/7_route.tcl)
 
 $(TILE_BUILD)/route/hbm_tile.odb: $(TILE_STAMPS)/7_route.sha256

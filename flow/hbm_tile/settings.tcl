@@ -44,3 +44,13 @@ set band_fill 0.6
 # scan
 set scan_enable scan_en
 set scan_chains {clk_core {0 1} clk_phy {2 3}}
+
+# optimization
+# The tile's goal is power, and setup at SS has slack to spare, so placement
+# and the repairs may give slack beyond the target to power.
+proc set_tile_optimization {} {
+  set hook [file join $::root_dir tools/hooks/tile_optimize.tcl]
+  if {[file exists $hook]} {
+    source $hook
+  }
+}

@@ -85,6 +85,7 @@ $(TILE_BUILD)/scan/3_scan.odb: $(TILE_STAMPS)/3_scan.sha256
 
 # placement
 $(TILE_STAMPS)/4_place.sha256: $(TILE_FLOW)/4_place.tcl $(tile_common) $(TILE_BUILD)/scan/3_scan.odb \
+  $(wildcard tools/hooks/tile_optimize.tcl) \
   $(tile_constraints) $(tile_lefs) $(call tile_liberty,slow fast) $(tile_rc) FORCE
 	$(call tile_stamp,$(TILE_FLOW)/4_place.tcl)
 
