@@ -1,31 +1,31 @@
 name,figure,value
 hbm_strip,bench_cycles_per_100_bursts,200
 hbm_strip,bench_read_latency_cycles,6
-hbm_strip,cell_area_um2,3026.91
+hbm_strip,cell_area_um2,3046.48
 hbm_strip,core_area_um2,114846
 hbm_strip,die_area_um2,115813
 hbm_strip,excepted_endpoints,72
 hbm_strip,exceptions,4
-hbm_strip,hold_slack_ns,0.001973
+hbm_strip,hold_slack_ns,0.003201
 hbm_strip,max_delays_ns,0.941176
 hbm_strip,period_ns,0.941176
-hbm_strip,power_mw,170.041
-hbm_strip,setup_slack_ns,0.096124
-hbm_strip,synth_cells,12852
-hbm_strip,timed_endpoints,37058
-hbm_strip,wire_length_um,259405
+hbm_strip,power_mw,166.734
+hbm_strip,setup_slack_ns,0.13751
+hbm_strip,synth_cells,12854
+hbm_strip,timed_endpoints,37062
+hbm_strip,wire_length_um,263840
 hbm_tile,bench_cycles_per_100_bursts,200
 hbm_tile,bench_read_latency_cycles,6
-hbm_tile,cell_area_um2,6444.05
+hbm_tile,cell_area_um2,6313.77
 hbm_tile,core_area_um2,10673
 hbm_tile,die_area_um2,11139.8
 hbm_tile,excepted_endpoints,2796
 hbm_tile,exceptions,8
-hbm_tile,hold_slack_ns,0.002976
+hbm_tile,hold_slack_ns,0.00325
 hbm_tile,max_delays_ns,0.941176
 hbm_tile,period_ns,0.941176
-hbm_tile,power_mw,19.9894
-hbm_tile,setup_slack_ns,0.074586
-hbm_tile,synth_cells,24663
+hbm_tile,power_mw,19.5707
+hbm_tile,setup_slack_ns,0.059412
+hbm_tile,synth_cells,24646
 hbm_tile,timed_endpoints,50786
-hbm_tile,wire_length_um,230621
+hbm_tile,wire_length_um,229815
