@@ -152,9 +152,13 @@ the design as stated.
        sent while the tile is in reset are lost without notice.
      - high
      - The tile drives ``phy_ready``, high only while both FIFOs of both
-       pseudo-channels run and ``MODE.ENABLE`` is set. The PHY sends only
-       while it is high.
-     - ``reset_core``, ``reset_phy`` and ``enable``
+       pseudo-channels run and ``MODE.ENABLE`` is set, and low from the
+       edge on which the PHY side enters reset. The PHY sends only while it
+       is high. The AXI4-Lite slave's readies fall on the edge on which the
+       slave enters reset.
+     - ``reset_core``, ``reset_phy`` (``phy_ready`` low in the cycle that
+       ends with the fifth ``clk_phy`` edge after a pin falls) and
+       ``enable``; ``tests/axil_reset.sh`` for the AXI4-Lite readies
    * - 3
      - A configuration reset alone returns the maps to "no failure" while
        traffic runs, and writes go onto failed TSVs.

@@ -104,7 +104,10 @@ The strip is 740.826 x 156.330 um with the tile as built, and routes
 signals on M1 to M7. Its M8 and M9 carry its power straps, with M9 under
 the bumps, so chip-level wires must not cross it. Release 1.2 has the
 outline, pins, pin order, tile placement, channels and power grid of
-Release 1.1, so a die floorplan made for Release 1.1 takes it unchanged.
+Release 1.1. Release 1.3 keeps all of these except 118 pins of the west
+edge (the AXI4-Lite ports, ``cfg_phase``, the reset pins and scan ports 4
+and 5), which the pin placer moved along that edge, so a die floorplan
+made for an earlier release must take the west-edge pins of 1.3's LEF.
 ``tests/compare_layouts.py`` compares these between two layouts
 (Verification, section Checks outside the testbench).
 
@@ -402,7 +405,7 @@ delay of 0 ps. The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every
 input and 3 fF on every output. Inside the strip, 60 ps of each ``phy_``
 and ``tsv_`` path belong to its port buffer and the wire to the tile pin
 (Specification, section Tile port delays). Every strip port keeps its port
-buffer in Release 1.2.
+buffer from Release 1.2 on.
 
 The tile is laid out against least delays of its own. They are -15 ps on
 its ``phy_`` and ``tsv_`` inputs and outputs and on ``scan_in``, and 0 ps
@@ -526,14 +529,14 @@ flop each.
    * - 5
      - ``clk_cfg``
      - the top's ``clk_cfg`` flops
-     - 2,279
-     - 22.79
+     - 2,280
+     - 22.80
 
 The lengths are those of the chain lists that stitching writes, the
 strip's for chains 4 and 5 and the tile's for the tile chains
-(Verification, section Scan shift). Stitching takes every flop, and the
-Release 1.1 change added none, so the lengths have not changed since
-Release 1.0. All chains shift at once, so a load takes as long as the
+(Verification, section Scan shift). Stitching takes every flop. From
+Release 1.3 chain 5 holds the AXI4-Lite slave's own reset register as
+well, and the other chains have the lengths of Release 1.0. All chains shift at once, so a load takes as long as the
 longest chain, 27,529 cycles of 10 ns or 275.29 us.
 
 Known limitations

@@ -1036,11 +1036,13 @@ hold buffers as ``BUFx2``      The kit's hold cells (``HB1xp67`` to ``HB4xp67``)
                                them and their ports are kept as they are, so
                                that no repair turns a port buffer into a hold
                                cell.
-spare setup slack              The repair on extracted wires gives setup
-                               slack above 1% of the period back for area
-                               and power, which takes back the SLVT and
-                               larger cells that the repairs before routing
-                               left on paths with slack to spare.
+spare setup slack              The tile's placement and the repairs before
+                               routing give setup slack beyond the target
+                               to area and power, and the repair on
+                               extracted wires gives slack above 1% of the
+                               period back, which takes back the SLVT and
+                               larger cells left on paths with slack to
+                               spare. The strip keeps the stock settings.
 scan links                     No change. Without padding, the tile's scan
                                links take 6 hold cells, all at the four
                                chain heads, and the chains keep their

@@ -340,7 +340,7 @@ other two by the ``rst_phy_n`` releases of ``phase`` (run record "Release
 Release 1.1 caught 30 of 30 mutants and 20 of 20 control mutants (run
 record "Release 1.1: the ECO that holds a closed channel's write lanes
 low", section Record runs). The test command runs each level's mutants on
-the configurations of Release 1.2 (section Test command).
+the configurations of Release 1.3 (section Test command).
 
 Release 1.1
 -----------
@@ -613,20 +613,20 @@ Own checks
      - at most 20,000 placed cells
 
 The strip's bar of 20,000 placed cells cannot be met with a buffer at
-every port (Specification, section Release 1.2), and the layout of
-Release 1.2 misses it. Its check stands last, so ``make signoff`` ends
+every port (Specification, section Release 1.2), and the layouts of
+Releases 1.2 and 1.3 miss it. Its check stands last, so ``make signoff`` ends
 with an error only after every other own check has run.
 ``tests/compare_layouts.py`` is not among the own checks. It compares the
 layout of this build with another layout's DEF, such as one of Release
 1.1, whose outline, pins, pin order, tile placement, channels and power
-grid Release 1.2 keeps.
+grid Releases 1.2 and 1.3 keep.
 
 Test command
 ~~~~~~~~~~~~
 
 The test command (``make check``, ``tests/run_checks.py``) shares the
 machine's 15 cores among its checks. It runs each level's mutants apart
-from its bench and coverage, on the configurations of Release 1.2, then
+from its bench and coverage, on the configurations of Release 1.3, then
 the tile's placement, the strip's synthesis, the tile's views, the tile's
 equivalence check, the early sign-off runs of both levels, the FIFO
 jitter, four-state, AXI4-Lite reset and software-order checks, and the

@@ -331,3 +331,43 @@ lines, the cause and the fix.
      - 0 (240 of 1,200 windows)
      - 26,188 cells, 118 hold buffers, 3,026.9 um2, 170.04 mW
      - Release 1.2: hold and port buffers recovered
+   * - tile 1.3, first clean checkout, record run
+     - ce7f226
+     - whole sign-off (26 passed, goals failed: 20.025 mW against 20.0)
+     - +67.8
+     - 0
+     - +4.0
+     - none
+     - 0 (36 of 126 windows)
+     - 31,836 cells, 6,430.1 um2
+     - Release 1.3: every ready low in its logic's reset
+   * - tile 1.3, clean checkout, record run
+     - 7c3bfaa
+     - whole sign-off (PASS, 27 checks, goals met)
+     - +59.4
+     - 0
+     - +3.2
+     - none
+     - 0 (36 of 126 windows)
+     - 30,329 cells, 1,408 hold buffers, 6,313.8 um2, 19.571 mW
+     - Release 1.3: every ready low in its logic's reset
+   * - strip 1.3, clean checkout, record run
+     - 7c3bfaa
+     - whole sign-off (PASS, 29 checks, levels and goals included)
+     - +137.5
+     - 0
+     - +3.2
+     - none
+     - 0 (240 of 1,200 windows)
+     - 26,452 cells, 123 hold buffers, 3,046.5 um2, 166.73 mW
+     - Release 1.3: every ready low in its logic's reset
+   * - tile and strip 1.3, ``--release``
+     - cb48834
+     - whole sign-off (PASS, tile 28 and strip 30 checks, record included)
+     - +59.4, +137.5
+     - 0
+     - +3.2, +3.2
+     - none
+     - as above
+     - as above
+     - Release 1.3: every ready low in its logic's reset

@@ -11,76 +11,89 @@ lane group past up to two failed TSVs onto 152 lanes. The top holds the
 AXI4-Lite registers (mode, repair maps, error counters), the `clk_cfg`
 divider and the clock, reset and scan distribution.
 
-![routed tile, Release 1.2](doc/images/hbm_tile_routed.png)
+![routed tile, Release 1.3](doc/images/hbm_tile_routed.png)
 
-The routed `hbm_tile` of Release 1.2 (81.4 x 136.9 um; PHY pins on the
-south edge, TSV pins on the north edge), drawn by the picture script of
-`make doc/images/hbm_tile_routed.png` from the DEF of the clean checkout's
-build. The routed strip, 740.8 x 156.3 um, is in
-`doc/images/hbm_strip_routed.png`, drawn from Release 1.1, whose strip has
-the same outline, pins and tile placement. The strip of 1.2 was not drawn.
+The routed `hbm_tile` of Release 1.3 (81.4 x 136.9 um; PHY pins on the
+south edge, TSV pins on the north edge), drawn by `make
+doc/images/hbm_tile_routed.png` from the DEF of the clean checkout's build.
+Below it, the routed strip of Release 1.3 (740.8 x 156.3 um), drawn by `make
+doc/images/hbm_strip_routed.png` from the same build.
 
-**Release 1.2.** Release 1.2 is a new layout of both levels with the
-function, ports, outline, pins, pin order, tile placement, channels and
-power grid of Release 1.1. It takes out the cells that served margins
-rather than the function (Specification, section Release 1.2). The tile's
-hold buffers go from 7,687 to 1,387: hold is repaired to the
-specification's margin alone and only where an end misses it, again on
-extracted wires after detailed routing, where spare setup slack is also
-given back for power, with the kit's hold cells freed for hold repair
-(see Open points). The tile's least delays now cover its outputs and scan
-inputs as well as its inputs from the strip, and its outline is fixed at
-that of the RTL freeze. The strip keeps a buffer at every port, which
-sign-off's electrical check requires, so its bar of 20,000 placed cells is
-missed (see Open points). The Release 1.1 change to the write lanes now
-stands in the RTL. From one clean checkout in an empty build folder, the record runs of both levels gave SIGNOFF PASS with their goals met, the hand-off views passed their check, and the own checks ran (run record "Release 1.2: hold and port buffers recovered"). The tile's `--release` run gave SIGNOFF PASS (28 checks), and the strip's was still running, with every check so far passed, when this README was written.
+![routed strip, Release 1.3](doc/images/hbm_strip_routed.png)
 
-**Releases 1.0 and 1.1.** Their figures stay in their run records. Each is
-rebuilt from its own commit: Release 1.1 from 8857b5d with `make signoff`,
-`make handoff` and `make release` (run record "Release 1.1: the ECO that
-holds a closed channel's write lanes low"), and Release 1.0 from e4c845a
-with `make signoff` and `make release` (run record "Release 1.0 from one
-clean checkout, in order").
+**Release 1.3.** In Release 1.3 every ready output is low in each cycle in
+which the logic behind it is in reset. `phy_ready` falls on the fourth
+`clk_phy` edge after `rst_core_n` or `rst_phy_n` falls, the edge on which the
+tile's PHY side enters reset, one edge earlier than in Release 1.2, so the
+PHY no longer hands over a command in the cycle in which the tile drops it.
+The AXI4-Lite slave takes its reset through a register of its own on
+`clk_cfg`, and its readies fall on the edge on which it enters reset
+(Interface, section Resets). Both levels are laid out afresh with the
+scripts of Release 1.2 and one new setting, with the outline, tile
+placement, channels and power grid of 1.2 and the tile's pins unchanged,
+but 118 of the strip's west-edge pins moved (see Open points). The new
+setting: the tile's placement
+and repairs before routing give spare setup slack to power, because the
+first layout of the new RTL drew 20.025 mW against the goal of 20.0 mW. The
+documents also state the FIFO slip counts, reset and register timing, the
+write latency and the TSV outputs in scan capture where they were silent or
+wrong. From one clean checkout in an empty build folder, the record runs of
+both levels gave SIGNOFF PASS with their goals met (run record "Release 1.3:
+every ready low in its logic's reset"). The `--release` runs of both levels then gave SIGNOFF PASS (tile 28 checks, strip 30, record included), the hand-off views passed their check, and every own check passed but the listed miss of the strip's placed cells (see Open points).
+
+**Releases 1.0 to 1.2.** Their figures stay in their run records. Each is
+rebuilt from its own commit: Release 1.2 from 64971ca with `make signoff`,
+`make handoff` and `make release` (run record "Release 1.2: hold and port
+buffers recovered"), Release 1.1 from 8857b5d with the same targets (run
+record "Release 1.1: the ECO that holds a closed channel's write lanes
+low"), and Release 1.0 from e4c845a with `make signoff` and `make release`
+(run record "Release 1.0 from one clean checkout, in order"). The patches,
+ECO stage and configurations of Release 1.1 stay in `eco/release_1_1/`,
+outside the build and CI, and run at 8857b5d, where they stand at the same
+paths without the folder's prefix.
 
 ## Targets and results
 
-"Record run" below is the record run, and "release run" the `--release`
-run, of the clean checkout of 64971ca in an empty build folder (run record
-"Release 1.2: hold and port buffers recovered", section In order from one
-clean checkout). The figures of Release 1.1 are those of its own clean
-checkout of 8857b5d.
+"Record run" below is the record run of the clean checkout of 7c3bfaa, and
+"release run" the `--release` run of that checkout moved to cb48834, which
+adds only the record's `runs/signoff.csv`, both in an empty build folder
+(run record "Release 1.3: every ready low in its logic's reset"). The own
+checks and the hand-off ran in the same checkout of cb48834. The figures of
+Release 1.2 are those of its own clean checkout of 026917e and 64971ca.
 
-| target | limit | Release 1.1 | Release 1.2 | run |
+| target | limit | Release 1.2 | Release 1.3 | run |
 |---|---|---|---|---|
 | throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | 200 | bench `+test=workload`, record runs |
 | read latency, TSV capture to PHY output | at most 8 cycles | 6 | 6 in every run | bench, all eleven runs, record runs |
+| `phy_ready` in the cycle that ends with the fifth `clk_phy` edge after a tile reset pin falls | low | high (the bench of 1.3 fails `reset_core`, `reset_phy`, `phase` and `slip` on the RTL of 1.2) | low | bench, record runs |
+| AXI4-Lite readies while the slave is in reset | low | not checked | low from the fourth `clk_core` edge in 64 resets; the check fails on a slave without the new term | `tests/axil_reset.sh`, test command |
 | write lanes of a closed channel and in shift | low in every cycle | low | low in every bench cycle, every shift cycle and with the routed delays (no lane pulse in 31,998 cycles) | bench; `make tile-scan-shift`, `make strip-scan-shift`; `make lane-timing-check` |
-| tile hold buffers (project's bar) | at most 3,843 | 7,687 | 1,387 | `tests/layout_counts.py`, own checks |
-| strip placed cells (project's bar) | at most 20,000 | 26,654 | 26,188, missed (Open points) | `tests/layout_counts.py`, own checks |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized, 38,490 placed | 24,663 synthesized, 31,844 placed | record run |
-| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | 12,852 | synthesis, record run |
-| tile cell area (goal) | at most 6,550 um2 | 6,872.9 um2 | 6,444.1 um2 | record and release runs, `goals` |
-| tile utilization after routing | 54% planned | 64.4% | 60.9% | record run (cell area over core area) |
-| strip cell area (goal) | at most 3,050 um2 | 3,052.6 um2 | 3,026.9 um2 | record and release runs, `goals` |
-| tile power at the workload (goal) | at most 20.0 mW | 20.69 mW | 19.99 mW | record run |
-| strip power at the workload (goal) | at most 170.4 mW | 175.69 mW | 170.04 mW | record run |
-| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | +126.9 ps, +5.4 ps | setup +74.6 ps, hold +3.0 ps | record run |
-| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | +94.1 ps, +5.8 ps | setup +96.1 ps, hold +2.0 ps | record run |
-| flat timing across the hierarchy, SS and FF | 0 ps or more | SS +44.8 / +33.6 ps, FF +261.3 / +5.8 ps (setup / hold) | SS +74.6 / +26.6 ps, FF +268.2 / +2.0 ps (setup / hold) | `make flat-timing` on the record runs |
-| tile static IR drop, workload power | 0.5% per rail | 0.20% (VDD), 0.23% (VSS) | 0.21% (VDD), 0.22% (VSS) | record run |
-| strip static IR drop, workload power | 1.9% per rail | 1.70% (VDD), 1.53% (VSS) | 1.65% (VDD), 1.48% (VSS) | record run |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.98%, VSS 2.09% | worst VDD 1.99% (`u_tile1`), VSS 1.96% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
-| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | the same, outline, pins, pin order, tile placement and grid equal to 1.1 | record runs, `tests/compare_layouts.py` |
-| SLVT share of cells | at most 32% | tile 7.59%, strip 1.83% | tile 7.46% (2,375 of 31,844), strip 3.05% (798 of 26,188) | `tests/vt_share.py`, own checks |
-| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 15.2 ps; 45.9 ps | 18.4 ps in the tile (`clk_core`); 37.7 ps across the hierarchy (`clk_phy`, SS) | `make tile-clock-report`, `make strip-clock-report` |
-| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 181.7 ps; 420.1 ps | 184.1 ps; 448.2 ps (`clk_phy` 194.5 and 448.7 ps) | the same |
+| tile hold buffers (project's bar) | at most 3,843 | 1,387 | 1,408 | `tests/layout_counts.py`, own checks |
+| strip placed cells (project's bar) | at most 20,000 | 26,188, missed | 26,452, missed (Open points) | `tests/layout_counts.py`, own checks |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized, 31,844 placed | 24,646 synthesized, 30,329 placed | record run |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | 12,854 | record run |
+| tile cell area (goal) | at most 6,550 um2 | 6,444.1 um2 | 6,313.8 um2 | record and release runs, `goals` |
+| tile utilization after routing | 54% planned | 60.9% | 59.6% | record run (cell area over core area) |
+| strip cell area (goal) | at most 3,050 um2 | 3,026.9 um2 | 3,046.5 um2 | record and release runs, `goals` |
+| tile power at the workload (goal) | at most 20.0 mW | 19.99 mW | 19.57 mW | record run |
+| strip power at the workload (goal) | at most 170.4 mW | 170.04 mW | 166.73 mW | record run |
+| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +74.6 ps, hold +3.0 ps | setup +59.4 ps, hold +3.2 ps | record run |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +96.1 ps, hold +2.0 ps | setup +137.5 ps, hold +3.2 ps | record run |
+| flat timing across the hierarchy, SS and FF | 0 ps or more | SS +74.6 / +26.6 ps, FF +268.2 / +2.0 ps (setup / hold) | SS +59.4 / +25.0 ps, FF +293.8 / +3.2 ps (setup / hold) | `make flat-timing` on the record runs |
+| tile static IR drop, workload power | 0.5% per rail | 0.21% (VDD), 0.22% (VSS) | 0.20% (VDD), 0.21% (VSS) | record run |
+| strip static IR drop, workload power | 1.9% per rail | 1.65% (VDD), 1.48% (VSS) | 1.61% (VDD), 1.45% (VSS) | record run |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.99% (`u_tile1`), VSS 1.96% (`u_tile7`) | worst VDD 1.91% (`u_tile6`), VSS 1.88% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
+| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | the same; tile outline, pins, pin order and grid equal to 1.2, strip outline, tile placement, channels and grid equal, but 118 west-edge pins moved (Open points) | record runs, `tests/compare_layouts.py` against a rebuild of 64971ca |
+| SLVT share of cells | at most 32% | tile 7.46%, strip 3.05% | tile 8.00% (2,426 of 30,329), strip 1.98% (524 of 26,452) | `tests/vt_share.py`, own checks |
+| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 18.4 ps in the tile; 37.7 ps across the hierarchy | 11.4 ps in the tile (`clk_core`); 37.6 ps across the hierarchy (`clk_core`, SS) | `make tile-clock-report`, `make strip-clock-report` |
+| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 184.1 ps; 448.2 ps | 183.1 ps; 417.4 ps (`clk_phy` 201.3 and 447.6 ps) | the same |
 | coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 and 20 at both levels | 30 and 20 at both levels | record runs |
-| scan shift through every chain | every bit right | pass | pass at both levels, every write lane low in every shift cycle (tile 3,697 cycles in 241 s, strip load and 256 cycles in 89 s) | `make tile-scan-shift`, `make strip-scan-shift` |
-| test command | 20 minutes on 15 cores | 580 s | not measured for 1.2 in a fresh clone (Open points) | `.ci/run` in a fresh clone, empty `HOME` |
-| hand-off views | every view, strip views checked | 24 files, views within 1.64 ps | 24 files with their manifest (commit 64971ca, clean, both record runs PASS); the strip's abstract and Liberty views within 1.69 ps of the routed strip (2 ps allowed) | `make handoff`, clean checkout |
-| tile sign-off | SIGNOFF PASS | PASS, 29 checks | SIGNOFF PASS in the record run, 27 checks, goals met; release run PASS | record and release runs |
-| strip sign-off | SIGNOFF PASS | PASS, 31 checks | SIGNOFF PASS in the record run, 29 checks, levels and goals included; release run not finished at landing | record and release runs |
+| scan shift through every chain | every bit right | pass at both levels | pass at both levels, every write lane low in every shift cycle (tile 3,697 cycles in 241 s, strip load and 256 cycles in 85 s) | `make tile-scan-shift`, `make strip-scan-shift` |
+| test command | 20 minutes on 15 cores | not measured | 608 s, 15 checks passed (cb48834, idle machine) | `.ci/run` in a fresh clone, empty `HOME` |
+| hand-off views | every view, strip views checked | 24 files, views within 1.69 ps | 24 files, 616.1 MB, with their manifest (commit cb48834, clean, both record runs PASS); the strip's abstract and Liberty views within 1.74 ps of the routed strip (2 ps allowed) | `make handoff`, clean checkout |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks; release run PASS | PASS in the record run, 27 checks, goals met; release run PASS, 28 checks, record included | record and release runs |
+| strip sign-off | SIGNOFF PASS | PASS, 29 checks; release run not finished | PASS in the record run, 29 checks, levels and goals included; release run PASS, 30 checks, record included | record and release runs |
 
 The tile's figures rest on its own whole run. The strip is timed with the
 tile's Liberty views, so its slack leaves out paths inside the tiles, and
@@ -91,9 +104,12 @@ every instance (Integration, section Placement and bumps).
 
 ## RTL freeze
 
-The RTL was frozen at 2a30e44. It has changed once since, in 98094b4, which
-folds in the Release 1.1 change to the write lanes exactly as its patch
-read. From the freeze on, a change to `rtl/` needs a reason from a report,
+The RTL was frozen at 2a30e44. It has changed three times since: in
+98094b4, which folds in the Release 1.1 change to the write lanes exactly as
+its patch read, in ce7f226, which lowers `phy_ready` and the AXI4-Lite
+readies on the edge on which their logic enters reset (a failing test of
+the locked testbench), and in 74ebddd, which adds an assertion on the
+slave's readies that drives no logic. From the freeze on, a change to `rtl/` needs a reason from a report,
 a review, a failing test or a release, named in its commit.
 
 ## Closed since the first sign-off
@@ -121,12 +137,26 @@ a review, a failing test or a release, named in its commit.
   ends that met a 15 ps margin, its hold buffers of `BUFx2` only, and the
   boundary hold that the padding hid at the tile's outputs and scan inputs
   (Specification, section Release 1.2).
+- `phy_ready` high in the first `clk_phy` cycle of the tile's PHY-side
+  reset, and the AXI4-Lite readies high in the first cycle of the slave's
+  reset (Release 1.3): both fall on the edge on which their logic enters
+  reset.
 - The failed TSV that a closed channel could toggle in Release 1.0 (after
   a map write that marks it, while no map marks it, and in shift): from
   Release 1.1 every write lane of a closed channel is low, and every lane
   is low in shift (Interface, section Failed TSV lanes).
 
 ## Open points
+
+- The strip's pins on its west edge (the AXI4-Lite ports, `cfg_phase`,
+  the reset pins and scan ports 4 and 5) are not those of Release 1.2:
+  `tests/compare_layouts.py` against a rebuild of 64971ca fails on 118 of
+  10,727 pins and on their order, while the outline, tile placement,
+  channels, grid and every tile pin compare equal. The pin placer places
+  that edge from the netlist, and the AXI4-Lite slave's new register moved
+  it. A die floorplan made for 1.2 must take the west-edge pins of
+  Release 1.3's LEF. Fixing that edge to 1.2's pins needs a new strip layout
+  and sign-off, which was not run.
 
 - A one-slot FIFO slip is not reported when the pointer crossing lies
   within the first stage's resolution window and the resolution moves by
@@ -141,45 +171,42 @@ a review, a failing test or a release, named in its commit.
   maps are written steers with maps that mark no lane. Both are tested by
   `tests/software_order.sh` (Verification, section Software order), for
   marks in one map word only.
-- The strip's bar of 20,000 placed cells is missed: 26,188 placed
-  cells. Sign-off's electrical check asks for a buffer or pad at every port
-  that switches, and it reads each tile by its timing view, in which a pin
-  is logic. The strip's 12,852 cells of its own logic and 10,723 port
-  buffers therefore come to 23,575 before any clock or repair cell. Two
-  attempts were made: ports joined straight to their tile pins (17,230
-  placed cells, commit 30a6467), which failed the electrical check at
-  9,362 ports, and the release layout, with a buffer at every port. No
+- The strip's bar of 20,000 placed cells is missed: 26,452 placed
+  cells in Release 1.3 (26,188 in 1.2). Sign-off's electrical check asks
+  for a buffer or pad at every port that switches, and it reads each tile
+  by its timing view, in which a pin is logic. The strip's 12,854 cells of
+  its own logic and 10,723 port buffers therefore come to 23,577 before any
+  clock or repair cell. Two attempts were made in Release 1.2: ports joined
+  straight to their tile pins (17,230 placed cells, commit 30a6467), which
+  failed the electrical check at 9,362 ports, and the release layout, with
+  a buffer at every port. No
   third layout could reach the bar while every port keeps a buffer. The own
   check `tests/layout_counts.py --cells-max 20000` stays in and fails, last
   of the own checks, as a listed miss.
 - The kit's hold cells are freed for hold repair, but the tile's repair on
-  extracted wires runs with them free as a whole, and its recovery of spare
-  setup slack sized 437 repair buffers and one slew buffer of the released
-  tile into hold cells. A recovery with the hold cells barred, followed by
+  extracted wires runs with them free as a whole, so its recovery of spare
+  setup slack can size other cells into them: 18 in the Release 1.3 tile
+  (15 rebuffer cells, 2 slew buffers and one synthesized buffer), against
+  438 in Release 1.2. A recovery with the hold cells barred, followed by
   hold repair with them free, was not tried (Specification, section Release
   1.2).
 - On the strip, hold repair may size a port buffer into a hold cell (3 in
-  the release layout, which sign-off's electrical check takes as port
-  buffers), and its repair on extracted wires aims 6 ps beyond the hold
-  margin at every end, where the router's extraction and sign-off's were
-  seen to differ only at two scan links. Both are left as they are
-  (Design review, finding P3).
+  the Release 1.2 layout, none in 1.3), and its repair on extracted wires
+  aims 6 ps beyond the hold margin at every end, where the router's
+  extraction and sign-off's were seen to differ only at two scan links.
+  Both are left as they are (Design review, finding P3).
 - The delay-annotated simulation of the routed tile (`make
   lane-timing-check`, SS and FF, three clock phases each) has its clocks
   ideal at the tile's pins, no on-chip variation, and starts at the tile's
   enable pin, not at the AXI write (Verification, section Lane timing with
   delays).
-- The test command of Release 1.2 was not run in a fresh clone with an
-  empty `HOME`, so its time against the aim of 20 minutes is not measured.
-  Four of its checks (both levels' bench with coverage, four-state and
-  software order) passed in 514 s on a loaded machine.
 - The DRC deck ran on 240 of the strip's 1,200 windows and 36 of the
   tile's 126, as sign-off draws them.
 - `make strip-scan-shift` loads every flop and shifts 256 cycles, and is
   what `make signoff` runs. The full serial shift of the strip, 27,785
   cycles in about 95 minutes, is run by hand (Verification, section Scan
-  shift). It passed on the Release 1.1 working build and was not run on
-  Release 1.2.
+  shift). It passed on Release 1.3 (27,785 cycles in 3,248 s, every write
+  lane low in every cycle) and was not run on Release 1.2.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
   grid stage that strings two clauses with a semicolon. The grid stages
@@ -213,12 +240,13 @@ The test command, which CI runs on every landing:
 
 It runs the locked testbench through `signoff` at both levels, with
 coverage in one run and mutants in another, runs the two software-order
-cases (`tests/software_order.sh`), takes the tile from RTL through global
+cases (`tests/software_order.sh`) and the FIFO jitter, four-state and
+AXI4-Lite reset checks, takes the tile from RTL through global
 placement, proves the placed netlist equal to the RTL, runs `signoff
 --early` at both levels and holds the placed tile to its floorplan and
 scan targets. It ends with a count of passed and failed checks and prints
-each check's wall and CPU time.The test command was not run in a fresh clone for Release 1.2 (Open
-points). Release 1.1's took 580 s.
+each check's wall and CPU time. In a fresh clone of cb48834 with an empty
+`HOME`, `.ci/run` passed all 15 checks in 608 s on the idle machine.
 
 Every stage, from synthesis to the GDS, reruns when the content of its
 inputs changes. Its stamp holds the hashes of the files it reads with the
