@@ -513,10 +513,11 @@ Requests that meet
        kept after the clear, and the counter reads 1. No event is lost or
        counted twice
    * - counter read while events arrive
-     - channel ``C``'s value is taken on the ``clk_cfg`` edge on which a
-       write there would act, ``2 + C`` edges after the ``AR`` handshake
-       or, when the read waits for a write, one edge after that write
-       acts. It includes every event counted before that edge,
+     - channel ``C``'s value is taken ``2 + C`` ``clk_cfg`` edges after
+       the ``AR`` handshake or, when the read waits for a write,
+       ``3 + C`` edges after the later of that write's ``AW`` and ``W``
+       handshakes, whichever channel the write goes to. It includes
+       every event counted before that edge,
        and an event counted on that edge shows in the next read. The top
        registers each tile event once before it counts it.
    * - ``MAPk`` written while the channel is enabled
