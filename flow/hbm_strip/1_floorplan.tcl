@@ -203,11 +203,38 @@ foreach name [lsort $clock_ports] {
   set clock_y [expr {$clock_y + 1.0}]
 }
 
-# AXI4-Lite, scan, resets and cfg_phase on the west edge, above the clocks
+# AXI4-Lite, scan, resets and cfg_phase on the west edge, above the clocks,
+# each at its location of Release 1.2, so that a netlist change moves none
+source [file join [file dirname [info script]] west_pins.tcl]
 set west_low [expr {$clock_y + 1.0}]
 set west_high [expr {[strip_um $die_height] - $core_margin}]
-set_io_pin_constraint -pin_names $west_ports -region left:$west_low-$west_high
-place_pins -hor_layers M4 -ver_layers {M3 M5}
+foreach name $west_ports {
+  if {![dict exists $west_pin_locations $name]} {
+    error "west port $name has no location in west_pins.tcl"
+  }
+}
+dict for {name location} $west_pin_locations {
+  if {$name ni $west_ports} {
+    error "west_pins.tcl places $name, which is not a west port of the netlist"
+  }
+  lassign $location layer x y width height
+  if {$y - $height / 2 < $west_low || $y + $height / 2 > $west_high} {
+    error "west port $name at y $y um is outside $west_low to $west_high um"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list $width $height] -placed_status
+  set box [[$block findBTerm $name] getBBox]
+  set placed [list [strip_um [$box xMin]] [strip_um [$box yMin]] \
+    [strip_um [$box xMax]] [strip_um [$box yMax]]]
+  set wanted [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
+    [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
+  foreach got $placed want $wanted {
+    if {abs($got - $want) > 0.0005} {
+      error "west port $name was placed at {$placed}, not at {$wanted}"
+    }
+  }
+}
+puts "west ports placed at their fixed locations: [dict size $west_pin_locations]"
 
 # every port placed, and the count on each edge
 array set edge_count {south 0 north 0 west 0 east 0}

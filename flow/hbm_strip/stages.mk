@@ -68,7 +68,8 @@ strip-place: $(STRIP_BUILD)/place/hbm_strip.odb
 strip-picture: $(STRIP_BUILD)/place/hbm_strip_placed.png
 
 # floorplan
-$(STRIP_STAMPS)/1_floorplan.sha256: $(STRIP_FLOW)/1_floorplan.tcl $(strip_common) $(STRIP_NETLIST) \
+$(STRIP_STAMPS)/1_floorplan.sha256: $(STRIP_FLOW)/1_floorplan.tcl $(STRIP_FLOW)/west_pins.tcl $(strip_common) \
+  $(STRIP_NETLIST) \
   $(STRIP_TILE_LEF) $(strip_lefs) $(STRIP_ASAP7)/openRoad/make_tracks.tcl FORCE
 	$(call strip_stamp,$(STRIP_FLOW)/1_floorplan.tcl)
 
