@@ -213,7 +213,20 @@ foreach name $west_ports {
     error "west port $name has no location in west_pins.tcl"
   }
 }
+set west_tracks [dict create]
+foreach {layer_name} [lsort -unique [lmap location [dict values $west_pin_locations] {lindex $location 0}]] {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$grid eq "NULL"} {
+    error "no track grid on $layer_name for the west ports"
+  }
+  foreach track [$grid getGridY] {
+    dict set west_tracks "$layer_name $track" 1
+  }
+}
 dict for {name location} $west_pin_locations {
+  if {![dict exists $west_tracks "[lindex $location 0] [to_dbu [lindex $location 2]]"]} {
+    error "west port $name at y [lindex $location 2] um is off the [lindex $location 0] tracks"
+  }
   if {$name ni $west_ports} {
     error "west_pins.tcl places $name, which is not a west port of the netlist"
   }
