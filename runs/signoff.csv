@@ -1,19 +1,19 @@
 name,figure,value
 hbm_strip,bench_cycles_per_100_bursts,200
 hbm_strip,bench_read_latency_cycles,6
-hbm_strip,cell_area_um2,3046.48
+hbm_strip,cell_area_um2,3030.51
 hbm_strip,core_area_um2,114846
 hbm_strip,die_area_um2,115813
 hbm_strip,excepted_endpoints,72
 hbm_strip,exceptions,4
-hbm_strip,hold_slack_ns,0.003201
+hbm_strip,hold_slack_ns,0.006612
 hbm_strip,max_delays_ns,0.941176
 hbm_strip,period_ns,0.941176
-hbm_strip,power_mw,166.734
-hbm_strip,setup_slack_ns,0.13751
+hbm_strip,power_mw,166.753
+hbm_strip,setup_slack_ns,0.101514
 hbm_strip,synth_cells,12854
 hbm_strip,timed_endpoints,37062
-hbm_strip,wire_length_um,263840
+hbm_strip,wire_length_um,261743
 hbm_tile,bench_cycles_per_100_bursts,200
 hbm_tile,bench_read_latency_cycles,6
 hbm_tile,cell_area_um2,6313.77
