@@ -102,14 +102,15 @@ Placement and bumps
 
 The strip is 740.826 x 156.330 um with the tile as built, and routes
 signals on M1 to M7. Its M8 and M9 carry its power straps, with M9 under
-the bumps, so chip-level wires must not cross it. Release 1.2 has the
-outline, pins, pin order, tile placement, channels and power grid of
-Release 1.1. Release 1.3 keeps all of these except 118 pins of the west
-edge (the AXI4-Lite ports, ``cfg_phase``, the reset pins and scan ports 4
-and 5), which the pin placer moved along that edge, so a die floorplan
-made for an earlier release must take the west-edge pins of 1.3's LEF.
-``tests/compare_layouts.py`` compares these between two layouts
-(Verification, section Checks outside the testbench).
+the bumps, so chip-level wires must not cross it. Releases 1.2 and 1.4
+have the outline, pins, pin order, tile placement, channels and power grid
+of Release 1.1. In Release 1.3, 118 pins of the west edge (the AXI4-Lite
+ports, ``cfg_phase``, the reset pins and scan ports 4 and 5) lay elsewhere
+along that edge, so a die floorplan made for 1.3 must take the west-edge
+pins of 1.4's LEF, which are those of 1.2. From Release 1.4 the floorplan
+places every west-edge port at a fixed location, so a change of the
+netlist moves none of them. ``tests/compare_layouts.py`` compares these
+between two layouts (Verification, section Checks outside the testbench).
 
 The IR figures assume that each copy sits under a checkerboard of 16 um
 VDD and VSS bumps at a 50 um pitch, 15 columns by 3 rows, centred on the

@@ -537,7 +537,9 @@ The channels hold no rows and carry the configuration wires from the south
 band to the tiles' west edges. Each PHY and TSV port sits straight below or
 above its tile pin on the same layer, and passes through one buffer next to
 its edge. AXI4-Lite, scan, reset and ``cfg_phase`` ports are on the west
-edge, and the clocks enter at the southwest corner. The top routes signals
+edge, each at a fixed location, those of Release 1.2 (listed in
+``flow/hbm_strip/west_pins.tcl``), and the clocks enter at the southwest
+corner. The top routes signals
 on M1 to M7, and M8 and M9 carry power only.
 
 .. figure:: images/hbm_strip_units.png

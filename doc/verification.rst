@@ -614,12 +614,17 @@ Own checks
 
 The strip's bar of 20,000 placed cells cannot be met with a buffer at
 every port (Specification, section Release 1.2), and the layouts of
-Releases 1.2 and 1.3 miss it. Its check stands last, so ``make signoff`` ends
+Releases 1.2 to 1.4 miss it. Its check stands last, so ``make signoff`` ends
 with an error only after every other own check has run.
 ``tests/compare_layouts.py`` is not among the own checks. It compares the
 layout of this build with another layout's DEF, such as one of Release
 1.1, whose outline, pins, pin order, tile placement, channels and power
-grid Releases 1.2 and 1.3 keep.
+grid Releases 1.2 and 1.4 keep (Release 1.3 moved 118 of the strip's
+west-edge pins). The strip's floorplan stage checks the west edge itself:
+it stops if a west port has no location in ``flow/hbm_strip/west_pins.tcl``,
+if the list names a port that the netlist lacks, if a location is off its
+layer's tracks or outside the edge's band, or if a pin lands off its
+location.
 
 Test command
 ~~~~~~~~~~~~
@@ -903,6 +908,14 @@ to copies in ``build/verify/``, not to ``rtl/`` or to a build result.
        tile
      - ``scan_out[1]`` is right, and 1,400 of 27,529 flops of chain 1 hold
        the wrong bit
+   * - ``flow/hbm_strip/west_pins.tcl`` in a copy of ``flow/`` without
+       ``cfg_phase``, with a port ``bogus_port`` added, and with the first
+       location moved from 6.636 to 6.600 um
+     - the strip's floorplan stage on the copy, with the netlist and tile
+       views of a Release 1.3 build
+     - each stops the stage with its own message: no location for
+       ``cfg_phase``, ``bogus_port`` not a west port, ``s_axil_rdata[10]``
+       off the M4 tracks
    * - ``tests/faults/move_pin.py``: one pin moved along its edge in a
        copy of a level's DEF
      - ``tests/compare_layouts.py`` with the copy as the new layout

@@ -371,3 +371,33 @@ lines, the cause and the fix.
      - as above
      - as above
      - Release 1.3: every ready low in its logic's reset
+   * - tile 1.4, clean checkout, record run (the layout of 1.3)
+     - b171986
+     - whole sign-off (PASS, 27 checks, goals met)
+     - +59.4
+     - 0
+     - +3.2
+     - none
+     - 0 (36 of 126 windows)
+     - 30,329 cells, 1,408 hold buffers, 6,313.8 um2, 19.571 mW
+     - Release 1.4: the strip's west-edge pins of Release 1.2
+   * - strip 1.4, west-edge pins of 1.2, clean checkout, record run
+     - b171986
+     - whole sign-off (PASS, 29 checks, levels and goals included)
+     - +101.5
+     - 0
+     - +6.6
+     - none
+     - 0 (240 of 1,200 windows)
+     - 26,248 cells, 153 hold buffers, 3,030.5 um2, 166.75 mW
+     - Release 1.4: the strip's west-edge pins of Release 1.2
+   * - tile and strip 1.4, ``--release``
+     - 719c30b
+     - whole sign-off (PASS, tile 28 and strip 30 checks, record included)
+     - +59.4, +101.5
+     - 0
+     - +3.2, +6.6
+     - none
+     - as above
+     - as above
+     - Release 1.4: the strip's west-edge pins of Release 1.2

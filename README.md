@@ -11,15 +11,35 @@ lane group past up to two failed TSVs onto 152 lanes. The top holds the
 AXI4-Lite registers (mode, repair maps, error counters), the `clk_cfg`
 divider and the clock, reset and scan distribution.
 
-![routed tile, Release 1.3](doc/images/hbm_tile_routed.png)
+![routed tile, Release 1.4](doc/images/hbm_tile_routed.png)
 
-The routed `hbm_tile` of Release 1.3 (81.4 x 136.9 um; PHY pins on the
-south edge, TSV pins on the north edge), drawn by `make
-doc/images/hbm_tile_routed.png` from the DEF of the clean checkout's build.
-Below it, the routed strip of Release 1.3 (740.8 x 156.3 um), drawn by `make
-doc/images/hbm_strip_routed.png` from the same build.
+The routed `hbm_tile` of Release 1.4, the same layout as in Release 1.3
+(81.4 x 136.9 um; PHY pins on the south edge, TSV pins on the north edge),
+drawn by `make doc/images/hbm_tile_routed.png` from the DEF of the clean
+checkout's build. Below it, the routed strip of Release 1.4 (740.8 x 156.3
+um), drawn by `make doc/images/hbm_strip_routed.png` from the same build.
 
-![routed strip, Release 1.3](doc/images/hbm_strip_routed.png)
+![routed strip, Release 1.4](doc/images/hbm_strip_routed.png)
+
+**Release 1.4.** Release 1.4 gives the strip the west-edge pins of Release
+1.2 again. In Release 1.3 the pin placer had moved 118 of the ports on that
+edge (the AXI4-Lite ports, `cfg_phase`, the reset pins and scan ports 4 and
+5) with the AXI4-Lite slave's new register. The strip's floorplan now
+places every west-edge port at a fixed location, listed in
+`flow/hbm_strip/west_pins.tcl` and generated from the floorplan of Release
+1.2, so a change of the netlist moves none of them. The RTL and the tile's
+layout are those of Release 1.3, and the strip is laid out afresh. Its
+outline, pins, pin order, tile placement, channels and power grid now
+compare equal to a rebuild of Release 1.2, as do the tile's outline,
+pins, pin order and grid. A die floorplan made for Release 1.3 must take
+the west-edge pins of 1.4's LEF. The Interface also gives the edge on which a counter read that waits for a
+write samples its counter (section Requests that meet). From one clean
+checkout in an empty build folder, the record runs of both levels gave
+SIGNOFF PASS with their goals met (run record "Release 1.4: the strip's
+west-edge pins of Release 1.2"). The `--release` runs of both levels
+then gave SIGNOFF PASS (tile 28 checks, strip 30, record included), the
+hand-off views passed their check, and every own check passed but the
+listed miss of the strip's placed cells (see Open points).
 
 **Release 1.3.** In Release 1.3 every ready output is low in each cycle in
 which the logic behind it is in reset. `phy_ready` falls on the fourth
@@ -28,25 +48,15 @@ tile's PHY side enters reset, one edge earlier than in Release 1.2, so the
 PHY no longer hands over a command in the cycle in which the tile drops it.
 The AXI4-Lite slave takes its reset through a register of its own on
 `clk_cfg`, and its readies fall on the edge on which it enters reset
-(Interface, section Resets). Both levels are laid out afresh with the
-scripts of Release 1.2 and one new setting, with the outline, tile
-placement, channels and power grid of 1.2 and the tile's pins unchanged,
-but 118 of the strip's west-edge pins moved (see Open points). The new
-setting: the tile's placement
-and repairs before routing give spare setup slack to power, because the
-first layout of the new RTL drew 20.025 mW against the goal of 20.0 mW. The
-documents also state the FIFO slip counts, reset and register timing, the
-write latency and the TSV outputs in scan capture where they were silent or
-wrong. From one clean checkout in an empty build folder, the record runs of
-both levels gave SIGNOFF PASS with their goals met (run record "Release 1.3:
-every ready low in its logic's reset"). The `--release` runs of both levels then gave SIGNOFF PASS (tile 28 checks, strip 30, record included), the hand-off views passed their check, and every own check passed but the listed miss of the strip's placed cells (see Open points).
+(Interface, section Resets).
 
-**Releases 1.0 to 1.2.** Their figures stay in their run records. Each is
-rebuilt from its own commit: Release 1.2 from 64971ca with `make signoff`,
-`make handoff` and `make release` (run record "Release 1.2: hold and port
-buffers recovered"), Release 1.1 from 8857b5d with the same targets (run
+**Releases 1.0 to 1.3.** Their figures stay in their run records. Each is
+rebuilt from its own commit: Release 1.3 from cb48834 with `make signoff`,
+`make handoff` and `make release` (run record "Release 1.3: every ready low
+in its logic's reset"), Release 1.2 from 64971ca (run record "Release 1.2:
+hold and port buffers recovered") and Release 1.1 from 8857b5d (run
 record "Release 1.1: the ECO that holds a closed channel's write lanes
-low"), and Release 1.0 from e4c845a with `make signoff` and `make release`
+low"), each with the same three targets, and Release 1.0 from e4c845a with `make signoff` and `make release`
 (run record "Release 1.0 from one clean checkout, in order"). The patches,
 ECO stage and configurations of Release 1.1 stay in `eco/release_1_1/`,
 outside the build and CI, and run at 8857b5d, where they stand at the same
@@ -54,46 +64,47 @@ paths without the folder's prefix.
 
 ## Targets and results
 
-"Record run" below is the record run of the clean checkout of 7c3bfaa, and
-"release run" the `--release` run of that checkout moved to cb48834, which
+"Record run" below is the record run of the clean checkout of b171986, and
+"release run" the `--release` run of that checkout moved to 719c30b, which
 adds only the record's `runs/signoff.csv`, both in an empty build folder
-(run record "Release 1.3: every ready low in its logic's reset"). The own
-checks and the hand-off ran in the same checkout of cb48834. The figures of
-Release 1.2 are those of its own clean checkout of 026917e and 64971ca.
+(run record "Release 1.4: the strip's west-edge pins of Release 1.2"). The
+own checks and the hand-off ran in the same checkout of 719c30b. The
+figures of Release 1.3 are those of its own clean checkout of 7c3bfaa and
+cb48834.
 
-| target | limit | Release 1.2 | Release 1.3 | run |
+| target | limit | Release 1.3 | Release 1.4 | run |
 |---|---|---|---|---|
 | throughput, `clk_core` cycles per 100 bursts | at most 200 | 200 | 200 | bench `+test=workload`, record runs |
-| read latency, TSV capture to PHY output | at most 8 cycles | 6 | 6 in every run | bench, all eleven runs, record runs |
-| `phy_ready` in the cycle that ends with the fifth `clk_phy` edge after a tile reset pin falls | low | high (the bench of 1.3 fails `reset_core`, `reset_phy`, `phase` and `slip` on the RTL of 1.2) | low | bench, record runs |
-| AXI4-Lite readies while the slave is in reset | low | not checked | low from the fourth `clk_core` edge in 64 resets; the check fails on a slave without the new term | `tests/axil_reset.sh`, test command |
-| write lanes of a closed channel and in shift | low in every cycle | low | low in every bench cycle, every shift cycle and with the routed delays (no lane pulse in 31,998 cycles) | bench; `make tile-scan-shift`, `make strip-scan-shift`; `make lane-timing-check` |
-| tile hold buffers (project's bar) | at most 3,843 | 1,387 | 1,408 | `tests/layout_counts.py`, own checks |
-| strip placed cells (project's bar) | at most 20,000 | 26,188, missed | 26,452, missed (Open points) | `tests/layout_counts.py`, own checks |
-| tile cells (planned size) | 25,000, ceiling 50,000 | 24,663 synthesized, 31,844 placed | 24,646 synthesized, 30,329 placed | record run |
-| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,852 | 12,854 | record run |
-| tile cell area (goal) | at most 6,550 um2 | 6,444.1 um2 | 6,313.8 um2 | record and release runs, `goals` |
-| tile utilization after routing | 54% planned | 60.9% | 59.6% | record run (cell area over core area) |
-| strip cell area (goal) | at most 3,050 um2 | 3,026.9 um2 | 3,046.5 um2 | record and release runs, `goals` |
-| tile power at the workload (goal) | at most 20.0 mW | 19.99 mW | 19.57 mW | record run |
-| strip power at the workload (goal) | at most 170.4 mW | 170.04 mW | 166.73 mW | record run |
-| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +74.6 ps, hold +3.0 ps | setup +59.4 ps, hold +3.2 ps | record run |
-| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +96.1 ps, hold +2.0 ps | setup +137.5 ps, hold +3.2 ps | record run |
-| flat timing across the hierarchy, SS and FF | 0 ps or more | SS +74.6 / +26.6 ps, FF +268.2 / +2.0 ps (setup / hold) | SS +59.4 / +25.0 ps, FF +293.8 / +3.2 ps (setup / hold) | `make flat-timing` on the record runs |
-| tile static IR drop, workload power | 0.5% per rail | 0.21% (VDD), 0.22% (VSS) | 0.20% (VDD), 0.21% (VSS) | record run |
-| strip static IR drop, workload power | 1.9% per rail | 1.65% (VDD), 1.48% (VSS) | 1.61% (VDD), 1.45% (VSS) | record run |
-| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.99% (`u_tile1`), VSS 1.96% (`u_tile7`) | worst VDD 1.91% (`u_tile6`), VSS 1.88% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
-| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2 | the same; tile outline, pins, pin order and grid equal to 1.2, strip outline, tile placement, channels and grid equal, but 118 west-edge pins moved (Open points) | record runs, `tests/compare_layouts.py` against a rebuild of 64971ca |
-| SLVT share of cells | at most 32% | tile 7.46%, strip 3.05% | tile 8.00% (2,426 of 30,329), strip 1.98% (524 of 26,452) | `tests/vt_share.py`, own checks |
-| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 18.4 ps in the tile; 37.7 ps across the hierarchy | 11.4 ps in the tile (`clk_core`); 37.6 ps across the hierarchy (`clk_core`, SS) | `make tile-clock-report`, `make strip-clock-report` |
-| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 184.1 ps; 448.2 ps | 183.1 ps; 417.4 ps (`clk_phy` 201.3 and 447.6 ps) | the same |
+| read latency, TSV capture to PHY output | at most 8 cycles | 6 in every run | 6 in every run | bench, record runs |
+| `phy_ready` in the cycle that ends with the fifth `clk_phy` edge after a tile reset pin falls | low | low | low | bench, record runs |
+| AXI4-Lite readies while the slave is in reset | low | low from the fourth `clk_core` edge in 64 resets; the check fails on a slave without the new term | the same (RTL unchanged) | `tests/axil_reset.sh`, test command |
+| write lanes of a closed channel and in shift | low in every cycle | low in every bench cycle, every shift cycle and with the routed delays (no lane pulse in 31,998 cycles) | low in every bench cycle, every shift cycle and with the routed delays (no lane pulse in 31,998 cycles) | bench; `make tile-scan-shift`, `make strip-scan-shift`; `make lane-timing-check` |
+| tile hold buffers (project's bar) | at most 3,843 | 1,408 | 1,408 | `tests/layout_counts.py`, own checks |
+| strip placed cells (project's bar) | at most 20,000 | 26,452, missed | 26,248, missed (Open points) | `tests/layout_counts.py`, own checks |
+| tile cells (planned size) | 25,000, ceiling 50,000 | 24,646 synthesized, 30,329 placed | 24,646 synthesized, 30,329 placed (the layout of 1.3) | record run |
+| top's own cells (planned size) | 12,000, ceiling 24,000 | 12,854 | 12,854 | record run |
+| tile cell area (goal) | at most 6,550 um2 | 6,313.8 um2 | 6,313.8 um2 | record and release runs, `goals` |
+| tile utilization after routing | 54% planned | 59.6% | 59.6% | record run (cell area over core area) |
+| strip cell area (goal) | at most 3,050 um2 | 3,046.5 um2 | 3,030.5 um2 | record and release runs, `goals` |
+| tile power at the workload (goal) | at most 20.0 mW | 19.57 mW | 19.57 mW | record run |
+| strip power at the workload (goal) | at most 170.4 mW | 166.73 mW | 166.75 mW | record run |
+| tile setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +59.4 ps, hold +3.2 ps | setup +59.4 ps, hold +3.2 ps | record run |
+| strip setup and hold, SS, TT and FF, both modes | 0 ps or more | setup +137.5 ps, hold +3.2 ps | setup +101.5 ps, hold +6.6 ps | record run |
+| flat timing across the hierarchy, SS and FF | 0 ps or more | SS +59.4 / +25.0 ps, FF +293.8 / +3.2 ps (setup / hold) | SS +59.4 / +27.0 ps, FF +277.9 / +3.2 ps (setup / hold) | `make flat-timing` on the record runs |
+| tile static IR drop, workload power | 0.5% per rail | 0.20% (VDD), 0.21% (VSS) | 0.20% (VDD), 0.21% (VSS) | record run |
+| strip static IR drop, workload power | 1.9% per rail | 1.61% (VDD), 1.45% (VSS) | 1.62% (VDD), 1.45% (VSS) | record run |
+| IR drop of each tile instance at 1.25 x peak load | 3% per rail | worst VDD 1.91% (`u_tile6`), VSS 1.88% (`u_tile7`) | worst VDD 1.90% (`u_tile6`), VSS 1.88% (`u_tile7`) | `tests/ir_per_tile.py` on the record runs |
+| die area | tile at most 11,140 um2, strip at most 115,814 um2 | 11,139.83 um2, 115,813.33 um2; 118 strip west-edge pins moved from 1.2 | the same; the tile's and the strip's outline, pins, pin order and grid, and the strip's tile placement and channels, equal to 1.2 | record runs, `tests/compare_layouts.py` against a rebuild of 64971ca |
+| SLVT share of cells | at most 32% | tile 8.00% (2,426 of 30,329), strip 1.98% (524 of 26,452) | tile 8.00% (2,426 of 30,329), strip 1.91% (501 of 26,248) | `tests/vt_share.py`, own checks |
+| clock skew | 80 ps in a tile, 100 ps across the hierarchy | 11.4 ps in the tile (`clk_core`); 37.6 ps across the hierarchy (`clk_core`, SS) | 11.4 ps in the tile (`clk_core`); 39.0 ps across the hierarchy (`clk_core`, SS) | `make tile-clock-report`, `make strip-clock-report` |
+| `clk_core` insertion delay | 350 ps from the tile pin, 595 ps from the top pin | 183.1 ps; 417.4 ps (`clk_phy` 201.3 and 447.6 ps) | 183.1 ps; 432.5 ps (`clk_phy` 201.3 and 441.0 ps) | the same |
 | coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 and 20 at both levels | 30 and 20 at both levels | record runs |
-| scan shift through every chain | every bit right | pass at both levels | pass at both levels, every write lane low in every shift cycle (tile 3,697 cycles in 241 s, strip load and 256 cycles in 85 s) | `make tile-scan-shift`, `make strip-scan-shift` |
-| test command | 20 minutes on 15 cores | not measured | 608 s, 15 checks passed (cb48834, idle machine) | `.ci/run` in a fresh clone, empty `HOME` |
-| hand-off views | every view, strip views checked | 24 files, views within 1.69 ps | 24 files, 616.1 MB, with their manifest (commit cb48834, clean, both record runs PASS); the strip's abstract and Liberty views within 1.74 ps of the routed strip (2 ps allowed) | `make handoff`, clean checkout |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks; release run PASS | PASS in the record run, 27 checks, goals met; release run PASS, 28 checks, record included | record and release runs |
-| strip sign-off | SIGNOFF PASS | PASS, 29 checks; release run not finished | PASS in the record run, 29 checks, levels and goals included; release run PASS, 30 checks, record included | record and release runs |
+| scan shift through every chain | every bit right | pass at both levels (tile 3,697 cycles, strip load and 256 cycles) | pass at both levels, every write lane low in every shift cycle (tile 3,697 cycles in 229 s, strip load and 256 cycles in 89 s) | `make tile-scan-shift`, `make strip-scan-shift` |
+| test command | 20 minutes on 15 cores | 608 s, 15 checks passed (cb48834, idle machine) | not yet run on Release 1.4 | `.ci/run` in a fresh clone, empty `HOME` |
+| hand-off views | every view, strip views checked | 24 files, 616.1 MB; strip views within 1.74 ps of the routed strip | 24 files, 619.4 MB, with their manifest (commit 719c30b, clean, both record runs PASS); the strip's abstract and Liberty views within 1.75 ps of the routed strip (2 ps allowed) | `make handoff`, clean checkout |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks; release run PASS, 28 checks | PASS in the record run, 27 checks, goals met; release run PASS, 28 checks, record included | record and release runs |
+| strip sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS in the record run, 29 checks, levels and goals included; release run PASS, 30 checks, record included | record and release runs |
 
 The tile's figures rest on its own whole run. The strip is timed with the
 tile's Liberty views, so its slack leaves out paths inside the tiles, and
@@ -141,22 +152,16 @@ a review, a failing test or a release, named in its commit.
   reset, and the AXI4-Lite readies high in the first cycle of the slave's
   reset (Release 1.3): both fall on the edge on which their logic enters
   reset.
+- The strip's west-edge pins that Release 1.3 moved (118 of 123): from
+  Release 1.4 the floorplan places every west-edge port at its location of
+  Release 1.2, and `tests/compare_layouts.py` against a rebuild of 1.2
+  passes on every pin and on the pin order of every edge.
 - The failed TSV that a closed channel could toggle in Release 1.0 (after
   a map write that marks it, while no map marks it, and in shift): from
   Release 1.1 every write lane of a closed channel is low, and every lane
   is low in shift (Interface, section Failed TSV lanes).
 
 ## Open points
-
-- The strip's pins on its west edge (the AXI4-Lite ports, `cfg_phase`,
-  the reset pins and scan ports 4 and 5) are not those of Release 1.2:
-  `tests/compare_layouts.py` against a rebuild of 64971ca fails on 118 of
-  10,727 pins and on their order, while the outline, tile placement,
-  channels, grid and every tile pin compare equal. The pin placer places
-  that edge from the netlist, and the AXI4-Lite slave's new register moved
-  it. A die floorplan made for 1.2 must take the west-edge pins of
-  Release 1.3's LEF. Fixing that edge to 1.2's pins needs a new strip layout
-  and sign-off, which was not run.
 
 - A one-slot FIFO slip is not reported when the pointer crossing lies
   within the first stage's resolution window and the resolution moves by
@@ -171,8 +176,8 @@ a review, a failing test or a release, named in its commit.
   maps are written steers with maps that mark no lane. Both are tested by
   `tests/software_order.sh` (Verification, section Software order), for
   marks in one map word only.
-- The strip's bar of 20,000 placed cells is missed: 26,452 placed
-  cells in Release 1.3 (26,188 in 1.2). Sign-off's electrical check asks
+- The strip's bar of 20,000 placed cells is missed: 26,248 placed
+  cells in Release 1.4 (26,452 in 1.3). Sign-off's electrical check asks
   for a buffer or pad at every port that switches, and it reads each tile
   by its timing view, in which a pin is logic. The strip's 12,854 cells of
   its own logic and 10,723 port buffers therefore come to 23,577 before any
@@ -185,13 +190,14 @@ a review, a failing test or a release, named in its commit.
   of the own checks, as a listed miss.
 - The kit's hold cells are freed for hold repair, but the tile's repair on
   extracted wires runs with them free as a whole, so its recovery of spare
-  setup slack can size other cells into them: 18 in the Release 1.3 tile
-  (15 rebuffer cells, 2 slew buffers and one synthesized buffer), against
+  setup slack can size other cells into them: 18 in the tile of Releases
+  1.3 and 1.4 (15 rebuffer cells, 2 slew buffers and one synthesized buffer), against
   438 in Release 1.2. A recovery with the hold cells barred, followed by
   hold repair with them free, was not tried (Specification, section Release
   1.2).
 - On the strip, hold repair may size a port buffer into a hold cell (3 in
-  the Release 1.2 layout, none in 1.3), and its repair on extracted wires
+  the Release 1.2 layout, none in 1.3, 2 in 1.4, on `s_axil_wdata[4]` and
+  `s_axil_wdata[7]`), and its repair on extracted wires
   aims 6 ps beyond the hold margin at every end, where the router's
   extraction and sign-off's were seen to differ only at two scan links.
   Both are left as they are (Design review, finding P3).
