@@ -202,6 +202,28 @@ strip at every compared point (2 ps allowed).
      hbm_tile: PASS in build/signoff/hbm_tile, sources changed since: none
      hbm_strip: PASS in build/signoff/hbm_strip, sources changed since: none
 
+Full serial shift of the strip
+------------------------------
+
+Run by hand in the same checkout after the own checks, with ``--jobs 4``
+and ``--low-in-shift`` on every write lane, without ``--load``, beside the
+release runs, the hand-off and the test command:
+
+.. code-block:: text
+
+   pass chain 0 (clk_core, through 8 x hbm_tile): 27529 flops, pattern out after 27529 cycles
+   pass chain 5 (clk_cfg): 2280 flops, pattern out after 2280 cycles
+   pass low in shift: 2432 ports (tsv_ch?_pc0_wr_lane[*], tsv_ch?_pc1_wr_lane[*]) low from time 0 through all 27785 edges
+   6 chains, 27785 shift cycles, 4627 s
+   SCAN SHIFT PASS
+
+Test command
+------------
+
+``.ci/run`` passed all 15 checks in 714 s in a fresh clone of 831e741 (this
+record's first commit) with an empty ``HOME``. The serial shift above ran
+beside it for its first 9 minutes.
+
 What failed on the way
 ----------------------
 

@@ -101,7 +101,7 @@ cb48834.
 | coverage, lines and branches | 90% each | tile 100% and 98.2%, strip 100% and 99.2% | tile 100% and 98.2%, strip 100% and 99.2% | record runs |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 30 and 20 at both levels | 30 and 20 at both levels | record runs |
 | scan shift through every chain | every bit right | pass at both levels (tile 3,697 cycles, strip load and 256 cycles) | pass at both levels, every write lane low in every shift cycle (tile 3,697 cycles in 229 s, strip load and 256 cycles in 89 s) | `make tile-scan-shift`, `make strip-scan-shift` |
-| test command | 20 minutes on 15 cores | 608 s, 15 checks passed (cb48834, idle machine) | not yet run on Release 1.4 | `.ci/run` in a fresh clone, empty `HOME` |
+| test command | 20 minutes on 15 cores | 608 s, 15 checks passed (cb48834, idle machine) | 714 s, 15 checks passed (831e741, beside the last 9 minutes of the serial strip shift) | `.ci/run` in a fresh clone, empty `HOME` |
 | hand-off views | every view, strip views checked | 24 files, 616.1 MB; strip views within 1.74 ps of the routed strip | 24 files, 619.4 MB, with their manifest (commit 719c30b, clean, both record runs PASS); the strip's abstract and Liberty views within 1.75 ps of the routed strip (2 ps allowed) | `make handoff`, clean checkout |
 | tile sign-off | SIGNOFF PASS | PASS, 27 checks; release run PASS, 28 checks | PASS in the record run, 27 checks, goals met; release run PASS, 28 checks, record included | record and release runs |
 | strip sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS in the record run, 29 checks, levels and goals included; release run PASS, 30 checks, record included | record and release runs |
@@ -211,8 +211,9 @@ a review, a failing test or a release, named in its commit.
 - `make strip-scan-shift` loads every flop and shifts 256 cycles, and is
   what `make signoff` runs. The full serial shift of the strip, 27,785
   cycles in about 95 minutes, is run by hand (Verification, section Scan
-  shift). It passed on Release 1.3 (27,785 cycles in 3,248 s, every write
-  lane low in every cycle) and was not run on Release 1.2.
+  shift). It passed on Release 1.4 (27,785 cycles in 4,627 s, every write
+  lane low in every cycle) and on Release 1.3, and was not run on Release
+  1.2.
 - The style pass covers the documents and the comments of `tests/`,
   `flow/`, `constraints/` and `tb/`, apart from one comment of the strip's
   grid stage that strings two clauses with a semicolon. The grid stages
@@ -251,8 +252,9 @@ AXI4-Lite reset checks, takes the tile from RTL through global
 placement, proves the placed netlist equal to the RTL, runs `signoff
 --early` at both levels and holds the placed tile to its floorplan and
 scan targets. It ends with a count of passed and failed checks and prints
-each check's wall and CPU time. In a fresh clone of cb48834 with an empty
-`HOME`, `.ci/run` passed all 15 checks in 608 s on the idle machine.
+each check's wall and CPU time. In a fresh clone of 831e741 with an empty
+`HOME`, `.ci/run` passed all 15 checks in 714 s, with a four-job scan
+simulation running beside it for its first 9 minutes.
 
 Every stage, from synthesis to the GDS, reruns when the content of its
 inputs changes. Its stamp holds the hashes of the files it reads with the
