@@ -909,13 +909,16 @@ to copies in ``build/verify/``, not to ``rtl/`` or to a build result.
      - ``scan_out[1]`` is right, and 1,400 of 27,529 flops of chain 1 hold
        the wrong bit
    * - ``flow/hbm_strip/west_pins.tcl`` in a copy of ``flow/`` without
-       ``cfg_phase``, with a port ``bogus_port`` added, and with the first
-       location moved from 6.636 to 6.600 um
+       ``cfg_phase``, with a port ``bogus_port`` added, with the first
+       location moved from 6.636 to 6.600 um, and with it moved to 4.716
+       um (on a track, below the band)
      - the strip's floorplan stage on the copy, with the netlist and tile
        views of a Release 1.3 build
      - each stops the stage with its own message: no location for
        ``cfg_phase``, ``bogus_port`` not a west port, ``s_axil_rdata[10]``
-       off the M4 tracks
+       off the M4 tracks, and outside 6.54 to 155.79 um. The check that a
+       pin lands on its location has not been seen to fail, since the
+       placer put every pin where it was asked
    * - ``tests/faults/move_pin.py``: one pin moved along its edge in a
        copy of a level's DEF
      - ``tests/compare_layouts.py`` with the copy as the new layout

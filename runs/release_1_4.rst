@@ -35,7 +35,9 @@ names a port that the netlist lacks, if a location is off its layer's
 tracks (b171986) or outside the edge's band, or if a pin lands off its
 location.
 
-The checks were seen to fail on bad inputs, each in a copy of ``flow/``
+The checks were seen to fail on bad inputs (the first two with the script
+of 82c7591, the third and the unchanged list with that of b171986, the
+last after the clean checkout's runs), each in a copy of ``flow/``
 with the netlist and tile views of the Release 1.3 build, and the
 unchanged list gave a floorplan DEF equal, byte for byte, to that of the
 build:
@@ -45,8 +47,12 @@ build:
    list without cfg_phase:         Error: 1_floorplan.tcl, 215 west port cfg_phase has no location in west_pins.tcl
    list with bogus_port added:     Error: 1_floorplan.tcl, 236 west_pins.tcl places bogus_port, which is not a west port of the netlist
    first location at 6.600 um:     Error: 1_floorplan.tcl, 249 west port s_axil_rdata[10] at y 6.600 um is off the M4 tracks
+   first location at 4.716 um:     Error: 1_floorplan.tcl, 249 west port s_axil_rdata[10] at y 4.716 um is outside 6.54 to 155.79000000000002 um
    list as generated:              west ports placed at their fixed locations: 123
                                    pins: south 5016, north 5584, west 125, east 0
+
+The check that a pin lands on its location was not seen to fail: the
+placer put every pin where it was asked in every run.
 
 The tile's stages take no input from the strip, and the clean checkout
 rebuilt the tile byte for byte as in Release 1.3 (final DEF and netlist
