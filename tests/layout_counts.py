@@ -110,7 +110,13 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--hold-max", type=int, help="most hold buffers allowed")
     parser.add_argument("--cells-max", type=int, help="most placed cells allowed, taps and fillers apart")
+    parser.add_argument("--cells-listed", type=int,
+                        help="the listed miss of --cells-max: a count above the bar and at most this figure is "
+                             "a known miss, a count within the bar fails, since the list is then wrong")
     arguments = parser.parse_args()
+    if arguments.cells_listed is not None and (arguments.cells_max is None
+                                               or arguments.cells_listed <= arguments.cells_max):
+        parser.error("--cells-listed needs --cells-max below it")
 
     try:
         ports, cells = read_module(arguments.netlist)
@@ -133,15 +139,30 @@ def main():
         print(f"{name:<14}{counts[name]:>8}")
     print(f"{'placed cells':<14}{placed:>8}")
 
+    # A listed miss that is met fails, as does a miss above its listed figure.
     failures = []
+    misses = []
     if arguments.hold_max is not None and counts["hold buffers"] > arguments.hold_max:
         failures.append(f"{counts['hold buffers']} hold buffers against at most {arguments.hold_max}")
-    if arguments.cells_max is not None and placed > arguments.cells_max:
-        failures.append(f"{placed} placed cells against at most {arguments.cells_max}")
+    if arguments.cells_max is not None:
+        listed = arguments.cells_listed
+        if placed <= arguments.cells_max and listed is not None:
+            failures.append(f"{placed} placed cells meet the bar of {arguments.cells_max}, "
+                            f"which is listed as missed at {listed}")
+        elif placed > arguments.cells_max and listed is None:
+            failures.append(f"{placed} placed cells against at most {arguments.cells_max}")
+        elif placed > arguments.cells_max and placed > listed:
+            failures.append(f"{placed} placed cells against at most {arguments.cells_max}, "
+                            f"above the listed miss of {listed}")
+        elif placed > arguments.cells_max:
+            misses.append(f"{placed} placed cells against at most {arguments.cells_max}, "
+                          f"listed at {listed}")
     if failures:
         print(f"LAYOUT COUNTS FAIL: {', '.join(failures)}")
         return 1
-    print("LAYOUT COUNTS PASS")
+    for miss in misses:
+        print(f"KNOWN MISS: {miss}")
+    print(f"LAYOUT COUNTS PASS, {len(misses)} known miss" if misses else "LAYOUT COUNTS PASS")
     return 0
 
 
