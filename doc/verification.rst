@@ -511,11 +511,45 @@ pins. A fault run takes the slow corner and seed 1 only, and it must fail.
 
 Timing checks of the cells are reported, not judged, except on the lane
 registers, the enable register and the map registers, where none may fail.
-On Release 1.1 the others failed only in shift, within three cycles of a
-``scan_en`` edge, in reset or within 15 cycles of a reset release, or at the
-first stage of a synchronizer, as runs with ``+events`` sorted them (slow
-corner, seeds 1 and 3, fast corner, seed 2). ``scan_en`` is switched at the
-functional clock here, while the constraints time shift at 10 ns. The run
+The simulator prints each run's count on its ``[tchk]`` line. Every run
+passes ``+events``, so that the testbench prints each edge of ``scan_en``
+and the resets, and ``tests/lane_timing/check_classes.py`` sorts each
+violation, in this order, as one on the lane, enable or map registers
+(which fails the run), at the first stage of a synchronizer, in shift
+(from the rise of ``scan_en`` to three cycles after its fall), in reset
+(from the fall of a reset pin to 15 cycles after its release, and from the
+start of the run), or elsewhere, and prints the count of each. ``scan_en``
+is switched at the functional clock here, while the constraints time shift
+at 10 ns. On the routed tile of 17d5be3 (the layout of Releases 1.3 and
+1.4), the six runs gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - run
+     - violations
+     - where
+   * - SS, seed 1
+     - 616 on 12 instances
+     - all in shift, on the read FIFOs' reader registers
+   * - SS, seed 2
+     - none
+     -
+   * - SS, seed 3
+     - 11,005 on 1,064 instances
+     - all in shift, 9,874 of them on the write FIFOs
+   * - FF, seed 1
+     - none
+     -
+   * - FF, seed 2
+     - 5,688 on 13 instances
+     - all at a synchronizer's first stage
+   * - FF, seed 3
+     - 26 on 4 instances
+     - all in shift, on clock gates of the write FIFOs' entries
+
+None fell on the lane, enable or map registers, or elsewhere. The run
 does not judge what the open lanes carry, which the testbench does, nor
 the path from ``MODE`` through the AXI slave, ``rst_cfg_n`` or a map
 written while open. It has no on-chip variation, crosstalk or IR drop,
@@ -936,6 +970,14 @@ to copies in ``build/verify/``, not to ``rtl/`` or to a build result.
      - the first fails as above the listed miss, the second as a listed
        miss that meets its bar. With ``--cells-listed 26248`` the count
        is a known miss and the check passes
+   * - a violation on a lane register (``u_write_steering``) added to the
+       report of SS seed 1, the run's ``+events`` lines taken out, the
+       report's header changed, and one event's ``scan_en`` made ``X``
+     - ``tests/lane_timing/check_classes.py`` on each copy, with the
+       report and log of the routed tile of 17d5be3
+     - each fails: on the lane registers, no ``+events`` lines, unexpected
+       header, unparsed event line. A violation added at 30 ns, after the
+       first reset's window, is counted elsewhere
    * - ``tests/faults/move_pin.py``: one pin moved along its edge in a
        copy of a level's DEF
      - ``tests/compare_layouts.py`` with the copy as the new layout

@@ -92,23 +92,24 @@ for corner in "${corners[@]}"; do
     make --no-print-directory lane-timing LANE_TIMING_CORNER="$corner" LANE_TIMING_OUT="$out" \
       LANE_TIMING_NETLIST="$simulated" LANE_TIMING_SDF="$work/hbm_tile_$corner.sdf" \
       LANE_TIMING_CELLS="$work/cells.v" LANE_TIMING_SEED="$seed" \
-      LANE_TIMING_ARGS="+rounds=$rounds +phy_offset=$offset" 2>&1 | tee "$out.txt"
+      LANE_TIMING_ARGS="+rounds=$rounds +phy_offset=$offset +events" 2>&1 | tee "$out.txt"
     status=${PIPESTATUS[0]}
     if [ $status -ne 0 ] || ! grep -q '^LANES HELD PASS' "$out.txt"; then
       failed+=("$corner seed $seed: $(grep -h '^LANES HELD' "$out.txt" | tail -n 1 | sed 's/^LANES HELD \(FAIL: \)\{0,1\}//')")
       continue
     fi
 
-    # Synchronizers, FIFO reads in shift and reset, and clk_phy cells under a scan_en timed to
-    # clk_core miss checks at some phases. The lane registers, enable and map may not.
+    # The first stages of synchronizers, and cells in shift, in reset or just after, may miss
+    # checks at some phases, since scan_en and the resets switch at the functional clock. The
+    # lane registers, enable and map may not. check_classes.py sorts each violation by where
+    # it falls, against the testbench's +events lines.
     if [ ! -f "$out/checks.tsv" ]; then
       failed+=("$corner seed $seed: no timing check report")
       continue
     fi
-    lane_path=$(awk -F'\t' 'NR > 1 && $2 ~ /u_write_steering\.|\.dut\.(enable|map\[[0-9]+\])\$/' "$out/checks.tsv" | wc -l)
-    if [ "$lane_path" -ne 0 ]; then
-      awk -F'\t' 'NR > 1 && $2 ~ /u_write_steering\.|\.dut\.(enable|map\[[0-9]+\])\$/' "$out/checks.tsv" | head -n 5
-      failed+=("$corner seed $seed: $lane_path timing check violations on the lane path")
+    python3 tests/lane_timing/check_classes.py "$out/checks.tsv" "$out/sim.log" | tee -a "$out.txt"
+    if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+      failed+=("$corner seed $seed: $(grep -h '^CHECK CLASSES FAIL' "$out.txt" | tail -n 1 | sed 's/^CHECK CLASSES FAIL: //')")
       continue
     fi
     read -r run_cycles run_held run_marked <<< "$(sed -nE 's/^lanes: ([0-9]+) clk_core cycles, ([0-9]+) with every lane held, ([0-9]+) with the marked.*/\1 \2 \3/p' "$out/sim.log")"
