@@ -401,3 +401,15 @@ lines, the cause and the fix.
      - as above
      - as above
      - Release 1.4: the strip's west-edge pins of Release 1.2
+   * - tile and strip 1.4, clean checkout, ``make -j2 signoff``, own
+       checks again at 08feef3 on the same build
+     - 17d5be3, 08feef3
+     - whole sign-off (PASS, tile 27 and strip 29 checks), own checks
+       (exit 2 at 17d5be3, OWN CHECKS PASS at 08feef3)
+     - +59.4, +101.5
+     - 0
+     - +3.2, +6.6
+     - none
+     - 0, as in the record runs above
+     - 26,248 strip cells, a known miss against 20,000
+     - Own checks with their listed misses

@@ -68,8 +68,11 @@ paths without the folder's prefix.
 "release run" the `--release` run of that checkout moved to 719c30b, which
 adds only the record's `runs/signoff.csv`, both in an empty build folder
 (run record "Release 1.4: the strip's west-edge pins of Release 1.2"). The
-own checks and the hand-off ran in the same checkout of 719c30b. The
-figures of Release 1.3 are those of its own clean checkout of 7c3bfaa and
+own checks and the hand-off ran in the same checkout of 719c30b. A clean
+checkout of 17d5be3 rebuilt the same layout, whose record runs wrote the
+committed `runs/signoff.csv`, and its own checks, run again at 08feef3,
+gave the same figures and ended with `OWN CHECKS PASS` (run record "Own
+checks with their listed misses"). The figures of Release 1.3 are those of its own clean checkout of 7c3bfaa and
 cb48834.
 
 | target | limit | Release 1.3 | Release 1.4 | run |
