@@ -269,9 +269,10 @@ byte for byte starts nothing after it.
 `make -j2 signoff` rebuilds both levels, runs `signoff` on the tile's and
 then the strip's configuration with `--record`, and then the project's own
 checks on that build (`make own-checks`). A failing own check stops the
-run with an error. The two listed misses of Open points, the FIFO's
-one-slot slip and the strip's placed cells, print `KNOWN MISS` with their
-figures and pass, and the run ends with `OWN CHECKS PASS`. `make handoff`
+run with an error. The two own checks that hold a miss listed in Open
+points, the FIFO's one-slot slip and the strip's placed cells, print
+`KNOWN MISS` with its figure and pass, and the run ends with `OWN CHECKS
+PASS`. `make handoff`
 collects the views for integration in `build/handoff/` (Integration, section Hand-off), and
 `make release` runs both configurations with `--release` against the
 committed record.
